@@ -190,7 +190,9 @@ The block tracks at most 16 commands from acceptance until their final
 status has been accepted, and ``cmd_ready`` is low while 16 are
 outstanding. ``cmd_ready`` is also low during a reset of the ``clk``
 domain, for the tag clear that follows it (about 140 cycles), and from the
-acceptance of a flush until its DONE status has been accepted.
+acceptance of a flush until its DONE status has been accepted. A command
+with the flush opcode that is rejected as malformed holds ``cmd_ready`` low
+for the one cycle after its acceptance.
 
 Status
 ------

@@ -175,6 +175,7 @@ module command_tracker (
   flush_state_t flush_state;
   logic         flush_active;
   logic         flush_active_next;
+  logic         flush_hold_next;
   logic [3:0]   flush_entry;
   logic         flush_done_seen;
   logic         flush_finish;
@@ -203,6 +204,11 @@ module command_tracker (
   assign flush_active_next = (flush_active && !(final_accept && (accept_entry == flush_entry))) ||
                              (accept && well_formed && is_flush);
 
+  // cmd_ready looks at the opcode only and leaves the identifier compare to the command register, so a
+  // malformed flush holds off the next command for one cycle
+  assign flush_hold_next = (flush_active && !(final_accept && (accept_entry == flush_entry))) ||
+                           (accept && is_flush);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_ready <= 1'b0;
@@ -214,7 +220,7 @@ module command_tracker (
       busy <= '0;
       flush_active <= 1'b0;
     end else begin
-      cmd_ready <= init_done && !flush_active_next && !(&busy_next);
+      cmd_ready <= init_done && !flush_hold_next && !(&busy_next);
       command_valid <= accept;
       command_good <= well_formed;
       command_flush <= is_flush;

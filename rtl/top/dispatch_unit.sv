@@ -64,9 +64,14 @@ module dispatch_unit (
   // order queue, head in slot 0
   logic [15:0]  queue_valid;
   logic [3:0]   queue_entry [16];
-  logic [15:0]  kept_valid;
-  logic [3:0]   kept_entry [16];
-  logic [15:0]  queue_write;
+  logic [15:0]  shifted_valid;
+  logic [3:0]   shifted_entry [16];
+  logic [15:0]  held_write;
+  logic [15:0]  shifted_write;
+  logic [15:0]  held_next_valid;
+  logic [15:0]  shifted_next_valid;
+  logic [3:0]   held_next_entry [16];
+  logic [3:0]   shifted_next_entry [16];
   logic         head_valid;
   logic [3:0]   head_entry;
   logic         head_ok;
@@ -110,17 +115,28 @@ module dispatch_unit (
     end
   end
 
-  // queue shift and push
+  // queue shift and push, worked out for both outcomes of pop, because pop comes late from the slot
+  // cache's response port and should only select at the registers
   always_comb begin
     for (int i = 0; i < 15; i++) begin
-      kept_valid[i] = pop ? queue_valid[i + 1] : queue_valid[i];
-      kept_entry[i] = pop ? queue_entry[i + 1] : queue_entry[i];
+      shifted_valid[i] = queue_valid[i + 1];
+      shifted_entry[i] = queue_entry[i + 1];
     end
-    kept_valid[15] = pop ? 1'b0 : queue_valid[15];
-    kept_entry[15] = queue_entry[15];
-    queue_write[0] = push_valid && !kept_valid[0];
+    shifted_valid[15] = 1'b0;
+    shifted_entry[15] = queue_entry[15];
+
+    held_write[0] = push_valid && !queue_valid[0];
+    shifted_write[0] = push_valid && !shifted_valid[0];
     for (int i = 1; i < 16; i++) begin
-      queue_write[i] = push_valid && !kept_valid[i] && kept_valid[i - 1];
+      held_write[i] = push_valid && !queue_valid[i] && queue_valid[i - 1];
+      shifted_write[i] = push_valid && !shifted_valid[i] && shifted_valid[i - 1];
+    end
+
+    for (int i = 0; i < 16; i++) begin
+      held_next_valid[i] = queue_valid[i] || held_write[i];
+      shifted_next_valid[i] = shifted_valid[i] || shifted_write[i];
+      held_next_entry[i] = held_write[i] ? push_entry : queue_entry[i];
+      shifted_next_entry[i] = shifted_write[i] ? push_entry : shifted_entry[i];
     end
   end
 
@@ -128,13 +144,13 @@ module dispatch_unit (
     if (!rst_n) begin
       queue_valid <= '0;
     end else begin
-      queue_valid <= kept_valid | queue_write;
+      queue_valid <= pop ? shifted_next_valid : held_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      queue_entry[i] <= queue_write[i] ? push_entry : kept_entry[i];
+      queue_entry[i] <= pop ? shifted_next_entry[i] : held_next_entry[i];
     end
   end
 
