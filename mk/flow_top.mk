@@ -9,7 +9,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 TOP_TIMED = /usr/bin/time -f '%e s' -a -o $(TOP_WORK)/times.$(TOP_VARIANT).txt
 
-.PHONY: top-report top-synth top-views top-floorplan top-place top-early top-early-synth top-picture \
+.PHONY: top-report top-synth top-views top-view-check top-floorplan top-place top-early top-early-synth top-picture \
 	top-cts top-route top-final
 
 top-synth:
@@ -19,12 +19,21 @@ top-synth:
 
 top-views: slot-views lane-views
 
-$(TOP_FLOORPLAN)/pins.tcl: $(TOP_VIEWS)/cipher_lane.lef $(TOP_VIEWS)/slot_cache.lef flow/epv_top/plan.toml flow/epv_top/floorplan.py
-	$(PYTHON) flow/epv_top/floorplan.py --plan flow/epv_top/plan.toml \
-		--lane-lef $(TOP_VIEWS)/cipher_lane.lef --slot-lef $(TOP_VIEWS)/slot_cache.lef --out $(dir $@)
+# The partitions' views are written by their own levels (make lane-views, slot-views). The top only
+# reads them: a rule that named them as prerequisites would let the top's make write them again from
+# whatever database a partition has at that moment (a placement while it is being rebuilt), so the
+# floorplan is generated from the views as they stand, each time.
+TOP_VIEW_FILES = $(foreach level,cipher_lane slot_cache,$(foreach kind,.lef _slow.lib _fast.lib _typ.lib,$(TOP_VIEWS)/$(level)$(kind)))
 
-top-floorplan: top-synth
-	$(MAKE) $(TOP_FLOORPLAN)/pins.tcl
+top-view-check:
+	@for view in $(TOP_VIEW_FILES); do \
+		test -f $$view || { echo "missing partition view $$view"; exit 1; }; \
+		echo "view $$(date -u -r $$view '+%Y-%m-%d %H:%M') $$view"; \
+	done
+
+top-floorplan: top-synth top-view-check
+	$(PYTHON) flow/epv_top/floorplan.py --plan flow/epv_top/plan.toml \
+		--lane-lef $(TOP_VIEWS)/cipher_lane.lef --slot-lef $(TOP_VIEWS)/slot_cache.lef --out $(TOP_FLOORPLAN)
 	$(TOP_TIMED) $(TOP_ORFS) floorplan
 
 top-place: top-floorplan

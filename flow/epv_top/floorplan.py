@@ -73,12 +73,18 @@ def layout(plan, lane_size, slot_size):
     lane_x = [west, west + lane_width + shape["lane_gap_um"]]
     slot_x = lane_x[1] + lane_width + shape["slot_channel_um"]
     die_width = slot_x + slot_width + shape["east_um"]
+    # The strip under the slot cache holds the slot-line serializer, so its rows (between the core's
+    # edge and the slot cache's halo) are sized from the serializer, and the die is as tall as the
+    # strip, the slot cache and the north margin (design review R22). The height that the lane rows
+    # leave goes to the band between them, which carries every lane port.
+    strip = shape["margin_um"] + shape["strip_rows_um"] + shape["slot_halo_um"]
+    die_height = max(strip + slot_height, south + 2 * lane_height + shape["band_um"]) + shape["north_um"]
+    band = die_height - shape["north_um"] - south - 2 * lane_height
     band_bottom = south + lane_height
-    band_top = band_bottom + shape["band_um"]
-    die_height = band_top + lane_height + shape["north_um"]
-    # under the north margin, so that whatever height the lanes leave goes to the serializer's strip
+    band_top = band_bottom + band
+    # under the north margin, so that whatever height is left under it goes to the serializer's strip
     slot_y = die_height - shape["north_um"] - slot_height
-    if slot_y < shape["strip_um"] - 1e-6:
+    if slot_y < strip - 1e-6:
         raise SystemExit(f"slot cache of {slot_height} um leaves {slot_y:.2f} um for the strip")
 
     rows = {"north": band_top, "south": south}
@@ -117,6 +123,15 @@ def main():
     names = plan["partitions"]
     lane_size = lef_size(args.lane_lef, names["lane_master"])
     slot_size = lef_size(args.slot_lef, names["slot_master"])
+    # The slot cache's outline is fixed by its own floorplan, and its views may still come from an
+    # older database while it is rebuilt, so the plan's outline sizes the die and a view that
+    # disagrees is named in the report.
+    planned = tuple(names.get("slot_outline_um", slot_size))
+    mismatch = [] if all(abs(a - b) < 1e-3 for a, b in zip(planned, slot_size)) else [
+        f"warning: slot cache view is {slot_size[0]:g} x {slot_size[1]:g} um, the plan's outline {planned[0]:g} x {planned[1]:g} um"]
+    for line in mismatch:
+        print(line)
+    slot_size = planned
     (die_width, die_height), places, slot_at, windows, margins = layout(plan, lane_size, slot_size)
 
     margin = plan["outline"]["margin_um"]
@@ -128,9 +143,9 @@ def main():
     region = plan["outline"]["slot_region"]
     report = [
         f"lane {lane_size[0]:g} x {lane_size[1]:g} um, slot cache {slot_size[0]:g} x {slot_size[1]:g} um",
-        f"die {die[2]:g} x {die[3]:g} um (aspect {die[2] / die[3]:.2f})",
+        f"die {die[2]:g} x {die[3]:g} um (aspect {die[2] / die[3]:.2f}), band {windows['band'][1] - windows['band'][0]:.2f} um",
         f"slot cache at {slot_at[0]:g} {slot_at[1]:g} over a strip of {slot_at[1]:g} um, plan region {region[0]:g} {region[1]:g} to {region[2]:g} {region[3]:g}",
-    ]
+    ] + mismatch
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
