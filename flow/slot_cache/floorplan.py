@@ -59,7 +59,21 @@ proc ordered_ports {{groups}} {{
     set lists {{}}
     foreach pattern $group {{
       set keyed {{}}
-      foreach port [get_ports -quiet $pattern] {{
+      # name[first:last] names a range of bits, any other pattern is a glob
+      if {{[regexp {{^(.+)\\[([0-9]+):([0-9]+)\\]$}} $pattern -> base first last]}} {{
+        set low [expr {{min($first, $last)}}]
+        set high [expr {{max($first, $last)}}]
+        set ports {{}}
+        foreach port [get_ports -quiet "${{base}}*"] {{
+          if {{[regexp {{^(.+)\\[([0-9]+)\\]$}} [get_name $port] -> name bit] && $name eq $base
+              && $bit >= $low && $bit <= $high}} {{
+            lappend ports $port
+          }}
+        }}
+      }} else {{
+        set ports [get_ports -quiet $pattern]
+      }}
+      foreach port $ports {{
         set name [get_name $port]
         set bit [expr {{[regexp {{\\[([0-9]+)\\]$}} $name -> index] ? $index : 0}}]
         lappend keyed [list $bit $name]
