@@ -67,7 +67,8 @@ top-early:
 top-early-synth:
 	signoff run signoff/epv_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-TOP_PICTURE_STAGE ?= 3_place
+# the stage as TOP_STAGE, as for top-report
+TOP_PICTURE_STAGE ?= $(TOP_STAGE)
 TOP_PICTURE ?= runs/top_place_1.png
 top-picture:
 	LEVEL_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb LEVEL_PNG=$(TOP_PICTURE) \

@@ -1,9 +1,11 @@
 # clock branches to the partitions
 #
 # Each partition's clock pin is driven so that the pin's arrival plus the partition's own insertion
-# delay meets the mean arrival at the top's registers. The insertion is the one that the partition's
-# slow view gives in its clock tree arcs. A view written before the partition's tree has none, and its
-# arcs count from the clock pin, so its pin is then balanced to the top's registers.
+# delay meets the mean arrival at the top's registers, at the slow and the fast corner. The insertion
+# is the one that the partition's views of each corner give in their clock tree arcs (rising edge,
+# midway between the min and max arcs). A view written before the partition's tree has no such arcs,
+# and a top balanced to it clocks the partition's registers a whole tree late (design review R24),
+# so such a view stops the flow (FLW-0981).
 
 source /opt/signoff/sdc.tcl
 global block db dbu root_net trunk_master branch_master pad_master branch_step_um tolerance_ps insertion pad_serial
@@ -28,34 +30,7 @@ proc center_um {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# clock tree arcs of a view, in ps, as {min max}
-proc view_insertion {master} {
-  set path $::env(VIEW_DIR)/${master}_slow.lib
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  set scale 1.0
-  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
-    set scale 1000.0
-  }
-  set found {}
-  foreach side {min max} {
-    set values {}
-    foreach {match body} [regexp -all -inline "timing_type : ${side}_clock_tree_path;(.*?)\n      \}" $text] {
-      foreach {value_match value} [regexp -all -inline {values\("([0-9.eE+-]+)"\)} $body] {
-        lappend values [expr {$value * $scale}]
-      }
-    }
-    if {[llength $values]} {
-      dict set found $side [tcl::mathfunc::$side {*}$values]
-    }
-  }
-  if {[dict size $found] == 2} {
-    return [list [dict get $found min] [dict get $found max]]
-  }
-  utl::warn FLW 981 "clock: $path has no clock tree arcs, so its clock is taken as ideal"
-  return {0.0 0.0}
-}
+source $::env(PROJECT_ROOT)/flow/epv_top/view_insertion.tcl
 
 proc new_buffer {master name x y input} {
   global block
@@ -103,22 +78,23 @@ proc branch_along {name input points last_master} {
   return $net
 }
 
-# slow-corner arrival in ps, midway between early and late
-proc pin_arrival {pin_name} {
+# arrival in ps at one corner, midway between early and late
+proc pin_arrival {pin_name {corner slow}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise]
-  return [sta::time_sta_ui [dict get $times clk slow]]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
-proc register_arrivals {} {
+# mean, earliest and latest arrival at the top's registers at one corner
+proc register_arrivals {{corner slow}} {
   lassign [::clock_arrival::measure clk] name pins means
-  set times [lmap {pin corners} $pins {sta::time_sta_ui [dict get $corners slow]}]
-  return [list [sta::time_sta_ui [dict get $means slow]] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set times [lmap {pin corners} $pins {sta::time_sta_ui [dict get $corners $corner]}]
+  return [list [sta::time_sta_ui [dict get $means $corner]] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-proc register_mean {} {
-  return [lindex [register_arrivals] 0]
+proc register_mean {{corner slow}} {
+  return [lindex [register_arrivals $corner] 0]
 }
 
 # partitions and their pins
@@ -221,13 +197,51 @@ proc pad_before {driver count {prefix ""}} {
 
 set pad_serial 0
 set insertion {}
+set views [partition_insertions]
 dict for {name master} $partitions {
-  dict set insertion $name [view_insertion [$master getName]]
+  dict set insertion $name [dict get $views [$master getName]]
 }
-# mean arrival at a partition's registers
-proc lateness {name} {
+# mean arrival at a partition's registers at one corner
+proc lateness {name {corner slow}} {
   global insertion
-  return [expr {[pin_arrival $name/clk] + [tcl::mathop::+ {*}[dict get $insertion $name]] / 2.0}]
+  return [expr {[pin_arrival $name/clk $corner] + [tcl::mathop::+ {*}[dict get $insertion $name $corner]] / 2.0}]
+}
+
+# Delay stages ahead of a partition's branch driver until its registers meet the top's mean at both
+# corners. A stage scales between the corners differently from the partition's tree, so the count is
+# the one that leaves the smaller of the two corners' worse residual; the stage delays are learnt from
+# each round.
+proc pad_both {driver name goals} {
+  set stage {slow 17.0 fast 9.0}
+  foreach corner {slow fast} {
+    dict set before $corner [expr {[lateness $name $corner] - [dict get $goals $corner]}]
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set best 0
+    set best_cost [expr {max(abs([dict get $before slow]), abs([dict get $before fast]))}]
+    set limit [expr {int(ceil(max(-[dict get $before slow] / [dict get $stage slow], -[dict get $before fast] / [dict get $stage fast]))) + 1}]
+    for {set count 1} {$count <= $limit} {incr count} {
+      set cost 0.0
+      foreach corner {slow fast} {
+        set cost [expr {max($cost, abs([dict get $before $corner] + $count * [dict get $stage $corner]))}]
+      }
+      if {$cost < $best_cost - 0.5} {
+        set best $count
+        set best_cost $cost
+      }
+    }
+    if {!$best} {
+      break
+    }
+    pad_before $driver $best
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      set after [expr {[lateness $name $corner] - [dict get $goals $corner]}]
+      dict set stage $corner [expr {max(2.0, ($after - [dict get $before $corner]) / $best)}]
+      dict set before $corner $after
+    }
+  }
+  return $before
 }
 
 # The tree builder balances the gated subtrees coarsely, and a few gates' registers arrive far ahead
@@ -259,6 +273,7 @@ proc gate_of {iterm level} {
   return $leaf
 }
 
+# {corner mean} and {gate {corner mean}} of the registers behind each gate or leaf buffer
 proc group_means {level} {
   global block
   lassign [::clock_arrival::measure clk] name pins means
@@ -266,25 +281,157 @@ proc group_means {level} {
   dict for {pin corners} $pins {
     set gate [gate_of [sta::sta_to_db_pin $pin] $level]
     if {$gate ne ""} {
-      dict lappend groups [$gate getName] [sta::time_sta_ui [dict get $corners slow]]
+      foreach corner {slow fast} {
+        dict lappend groups [$gate getName] $corner [sta::time_sta_ui [dict get $corners $corner]]
+      }
     }
   }
-  return [list [sta::time_sta_ui [dict get $means slow]] \
-    [dict map {gate times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]]
+  set averages {}
+  dict for {gate values} $groups {
+    foreach corner {slow fast} {
+      set times [lmap {key value} $values {expr {$key eq $corner ? $value : [continue]}}]
+      dict set averages $gate $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return [list [dict map {corner value} $means {sta::time_sta_ui $value}] $averages]
 }
 
+# The tree builder balances the gates' subtrees against the free registers with chains of delay
+# buffers (delaybuf_*), from its own estimate of each subtree. On this placement some chains were
+# longer than the subtrees they balance: the sixteen nonce gates of the command tracker sat behind
+# four such buffers and were clocked 65 ps after the mean, which no later padding of the rest can
+# mend without raising the whole tree. A delay buffer is taken out (its loads moved to its input) when
+# every register behind it is later than the mean, at both corners, by more than the buffer's own
+# delay; in each round only the buffer nearest the root on any path goes.
+proc pin_time {pin_name corner} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+}
+
+proc shorten_late {} {
+  global block tolerance_ps
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict map {corner value} $means {sta::time_sta_ui $value}]
+  # for each delay buffer, the earliest lateness of its registers at each corner, and its depth
+  set least {}
+  set depth {}
+  set above {}
+  dict for {pin corners} $pins {
+    set late [dict map {corner value} $corners {expr {[sta::time_sta_ui $value] - [dict get $mean $corner]}}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set chain {}
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match delaybuf_* [$inst getName]]} {
+        lappend chain $inst
+      }
+      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    set count [llength $chain]
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set inst [lindex $chain $index]
+      set key [$inst getName]
+      dict set depth $key $count
+      dict set above $key [lmap upper [lrange $chain [expr {$index + 1}] end] {$upper getName}]
+      incr count -1
+      foreach corner {slow fast} {
+        set value [dict get $late $corner]
+        if {![dict exists $least $key $corner] || $value < [dict get $least $key $corner]} {
+          dict set least $key $corner $value
+        }
+      }
+    }
+  }
+  # nearest the root first
+  set removed {}
+  foreach entry [lsort -integer -index 0 [lmap key [dict keys $least] {list [dict get $depth $key] $key}]] {
+    set key [lindex $entry 1]
+    set inst [$block findInst $key]
+    set removable 1
+    foreach corner {slow fast} {
+      set delay [expr {[pin_time $key/Y $corner] - [pin_time $key/A $corner]}]
+      if {[dict get $least $key $corner] < $delay + $tolerance_ps} {
+        set removable 0
+      }
+    }
+    if {!$removable} {
+      continue
+    }
+    # none below a buffer already taken out in this round
+    set skip 0
+    foreach upper [dict get $above $key] {
+      if {$upper in $removed} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend removed $key
+  }
+  return $removed
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set removed [shorten_late]
+  estimate_parasitics -placement
+  utl::info FLW 990 "clock: [llength $removed] delay buffers taken out ahead of late registers: $removed"
+  if {![llength $removed]} {
+    break
+  }
+}
+
+# A group is delayed only by what it lacks at both corners, so that a stage (about 17 ps slow and
+# 9 ps fast) never pushes it past its goal at the other one. The goal is 15 ps short of the mean, or,
+# where the tree builder left groups far behind the mean that no delay buffer of its own explains (the
+# page-out arbiter's entries of lanes 1 and 3, 55 to 61 ps late on this placement), 40 ps short of the
+# latest group, at most 30 ps past the mean: raising the early groups that far keeps the top's own
+# spread within 60 ps or so, for about 30 ps more insertion.
 set trim_ps 15.0
+set spread_ps 40.0
+set raise_ps 30.0
 foreach {round level} {0 gate 1 gate 2 leaf 3 leaf} {
   lassign [group_means $level] mean groups
+  set ratio [expr {[dict get $mean fast] / [dict get $mean slow]}]
+  set goal {}
+  foreach corner {slow fast} {
+    set scale [expr {$corner eq "slow" ? 1.0 : $ratio}]
+    set latest [tcl::mathfunc::max {*}[lmap {gate values} $groups {dict get $values $corner}]]
+    dict set goal $corner [expr {max([dict get $mean $corner] - $trim_ps * $scale, \
+      min($latest - $spread_ps * $scale, [dict get $mean $corner] + $raise_ps * $scale))}]
+  }
   set trimmed 0
   dict for {gate group_mean} $groups {
-    set shortfall [expr {$mean - $trim_ps - $group_mean}]
-    if {$shortfall > $tolerance_ps} {
-      pad_before [$block findInst $gate] [expr {max(1, int($shortfall / 17.0 + 0.5))}] clk_trim
+    set short_slow [expr {[dict get $goal slow] - [dict get $group_mean slow]}]
+    set short_fast [expr {[dict get $goal fast] - [dict get $group_mean fast]}]
+    set count [expr {int(min($short_slow / 17.0, $short_fast / 9.0) + 0.5)}]
+    if {$short_slow > $tolerance_ps && $count > 0} {
+      pad_before [$block findInst $gate] $count clk_trim
       incr trimmed
     }
   }
-  utl::info FLW 986 [format "clock: %d %s groups delayed toward the mean of %.1f ps" $trimmed $level $mean]
+  utl::info FLW 986 [format "clock: %d %s groups delayed toward %.1f ps slow, %.1f ps fast (mean %.1f ps, %.1f ps)" \
+    $trimmed $level [dict get $goal slow] [dict get $goal fast] [dict get $mean slow] [dict get $mean fast]]
   estimate_parasitics -placement
 }
 detailed_placement
@@ -318,24 +465,30 @@ if {$goal - $mean > $tolerance_ps && [llength $root_loads]} {
   lassign [register_arrivals] mean earliest latest
 }
 
+set goals [dict create slow [register_mean slow] fast [register_mean fast]]
 dict for {name driver} $drivers {
-  pad_until $driver $mean [list lateness $name]
+  set left [pad_both $driver $name $goals]
+  utl::info FLW 988 [format "clock: %s registers %+.1f ps slow, %+.1f ps fast from the top's mean" $name \
+    [dict get $left slow] [dict get $left fast]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# flat estimate: the top's registers and each partition's registers through its view
-lassign [register_arrivals] mean earliest latest
-set all_early $earliest
-set all_late $latest
-utl::info FLW 983 [format "clock: top registers mean %.1f ps, from %.1f to %.1f ps" $mean $earliest $latest]
-dict for {name driver} $drivers {
-  set arrival [pin_arrival $name/clk]
-  lassign [dict get $insertion $name] inner_min inner_max
-  set all_early [expr {min($all_early, $arrival + $inner_min)}]
-  set all_late [expr {max($all_late, $arrival + $inner_max)}]
-  utl::info FLW 984 [format "clock: %s pin %.1f ps, registers %.1f to %.1f ps" $name $arrival \
-    [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}]]
+# flat estimate at each corner: the top's registers and each partition's registers through its view
+foreach corner {slow fast} {
+  lassign [register_arrivals $corner] mean earliest latest
+  set all_early $earliest
+  set all_late $latest
+  utl::info FLW 983 [format "clock: %s: top registers mean %.1f ps, from %.1f to %.1f ps" $corner $mean $earliest $latest]
+  dict for {name driver} $drivers {
+    set arrival [pin_arrival $name/clk $corner]
+    lassign [dict get $insertion $name $corner] inner_min inner_max
+    set all_early [expr {min($all_early, $arrival + $inner_min)}]
+    set all_late [expr {max($all_late, $arrival + $inner_max)}]
+    utl::info FLW 984 [format "clock: %s: %s pin %.1f ps, registers %.1f to %.1f ps, mean %+.1f ps from the top's" \
+      $corner $name $arrival [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}] \
+      [expr {$arrival + ($inner_min + $inner_max) / 2.0 - $mean}]]
+  }
+  utl::info FLW 985 [format "clock: %s: flat insertion %.1f ps, skew %.1f ps (placement parasitics)" \
+    $corner $all_late [expr {$all_late - $all_early}]]
 }
-utl::info FLW 985 [format "clock: flat insertion %.1f ps, skew %.1f ps (slow corner, placement parasitics)" \
-  $all_late [expr {$all_late - $all_early}]]

@@ -6,10 +6,10 @@ source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# The tree is balanced at the slow corner, and at the fast one the gated registers arrive up to 60 ps
-# after the ungated ones, so the scan paths between the two groups need thousands of hold buffers. The
-# repairer gains nothing after about 1,600 rounds and then fills its allowance with useless buffers,
-# so it is stopped there.
+# The gated and ungated registers meet the same mean at both corners (within 1 ps on the first
+# route's tree); what needed 5,450 hold buffers there were the shift links between different gates'
+# subtrees, which scan_stitch.tcl now avoids. The repairer can still spend its allowance without gain
+# on endpoints it cannot mend, so it is stopped after 1,600 rounds.
 repair_timing_helper -hold -max_iterations 1600
 
 # endpoints that the repairer left, each delayed by BUFx2 stages at its own pin while its setup
@@ -66,3 +66,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# the lane inputs' 15 ps minimum delay (design review R23)
+source $::env(PROJECT_ROOT)/flow/epv_top/lane_inputs.tcl
