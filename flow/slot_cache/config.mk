@@ -51,6 +51,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/slot_cache/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slot_cache/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
