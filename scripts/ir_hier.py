@@ -138,8 +138,8 @@ def percent(volts):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lane", required=True, help="cipher_lane database")
-    parser.add_argument("--slot", required=True, help="slot_cache database")
+    parser.add_argument("--lane", help="cipher_lane database")
+    parser.add_argument("--slot", help="slot_cache database")
     parser.add_argument("--top", required=True, help="epv_top database")
     parser.add_argument("--lane-config", default="signoff/cipher_lane.toml")
     parser.add_argument("--slot-config", default="signoff/slot_cache.toml")
@@ -148,13 +148,31 @@ def main():
                         help="feed the partitions at their configurations' sources or at the top's via landings")
     parser.add_argument("--strap-um", type=float, default=0.12, help="width of the partitions' M5 straps")
     parser.add_argument("--out", default="build/scripts/ir_hier")
+    parser.add_argument("--sources", action="store_true",
+                        help="print each partition's [power] sources at the top's via landings on its first copy, and stop")
     args = parser.parse_args()
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
 
+    if args.sources:
+        try:
+            partitions, landed = landings(args.top, out)
+        except (Failure, OSError, KeyError, ValueError, AttributeError) as error:
+            print(f"error: {error}")
+            return 1
+        for level in ("cipher_lane", "slot_cache"):
+            first = sorted(name for name, part in partitions.items() if part["master"] == level)[0]
+            print(f"# {level}, from the landings on {first}")
+            for net in NETS:
+                points = ", ".join(f'["M5", {x:g}, {y:g}]' for x, y in sorted(landed.get(first, {}).get(net, ())))
+                print(f"sources.{net} = [{points}]")
+        return 0
+
     failed = False
     try:
         for odb in (args.lane, args.slot, args.top):
+            if odb is None:
+                raise Failure("--lane, --slot and --top are all needed")
             if not os.path.isfile(odb):
                 raise Failure(f"{odb} does not exist")
         partitions, landed = landings(args.top, out)
