@@ -18,9 +18,13 @@ slot cache and the top have their clock trees and global routes, and their
 detailed routing has not finished, so neither has a GDS or a whole sign-off
 run yet. Every known miss stands in `signoff/pending` with its figure, and
 the design review's rows R21 to R27 give the open faults of this layout
-pass. The RTL is not frozen yet: timing at the top's command inputs and the
-slot cache's response decode still call for RTL changes. The DIGIT_WIDTH of
-the lane is 16.
+pass. The DIGIT_WIDTH of the lane is 16.
+
+The RTL is frozen at commit 012803f, which took `cmd_ready` from the
+command's opcode alone and moved the order queue's shift ahead of the slot
+cache's late response. Every level is laid out from that RTL. From here an
+RTL change needs a reason from a report, a review or a failing test, and
+the commit that makes it names that reason.
 
 ## Targets and results
 
