@@ -63,9 +63,9 @@ export HOLD_SLACK_MARGIN = 10
 # routing; hold and setup are repaired after the tree with the margin above, and the repair after
 # global routing would stop at the buffer allowance
 export SKIP_INCREMENTAL_REPAIR = 1
-# The band between the lane columns keeps about 700 overflowed edges that more congestion rounds do
-# not clear, so the global route hands them to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The route is judged by its overflow before the detailed router starts (-allow_congestion only lets
+# the step write its database and report where the overflow lies).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/epv_top/final_rc.tcl
 
