@@ -52,8 +52,10 @@ floorplan-figures-selftest:
 	grep -q '^FLOORPLAN-FIGURES FAIL$$' $(SCRIPTS_OUT)/floorplan_figures_selftest/moved.log
 	@echo "FLOORPLAN-FIGURES SELFTEST PASS"
 
+# each level's power from the workload of its whole sign-off run, as the command's own ir check takes it
+SCRIPTS_WORKLOAD ?= $(BUILD)/signoff_full
 ir-hier:
-	$(SCRIPTS_PYTHON) scripts/ir_hier.py $(SCRIPTS_DATABASES) --out $(SCRIPTS_OUT)/ir_hier
+	$(SCRIPTS_PYTHON) scripts/ir_hier.py $(SCRIPTS_DATABASES) --workload $(SCRIPTS_WORKLOAD) --out $(SCRIPTS_OUT)/ir_hier
 
 # a missing database, then the lane fed at one point a rail, which must break its 1% share
 ir-hier-selftest:

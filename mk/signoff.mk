@@ -1,5 +1,6 @@
 # every level from a clean checkout to GDS, then the sign-off command at each level and the project's own
-# scripts; each phase's groups run side by side, and a failure is reported without stopping the rest
+# scripts; each phase's groups run side by side, and a failure is reported without stopping the rest. The
+# hierarchical drop comes last, since it reads the workload power of the sign-off runs.
 SIGNOFF_LOG = $(BUILD)/signoff_all
 SIGNOFF_FULL = $(BUILD)/signoff_full
 SIGNOFF_STEPS = STEPS_LOG=$(SIGNOFF_LOG) STEPS_NAME=signoff scripts/ci_steps.sh
@@ -12,7 +13,8 @@ signoff:
 	$(SIGNOFF_STEPS) "lane-final lane-views-final" "slot-final slot-views-final" || status=1; \
 	$(SIGNOFF_STEPS) "top-final" || status=1; \
 	$(SIGNOFF_STEPS) "signoff-lane" "signoff-slot" "signoff-top" \
-		"four-state scan-shift slvt-share floorplan-figures" "flat-timing clock-flat ir-hier" || status=1; \
+		"four-state scan-shift slvt-share floorplan-figures" "flat-timing clock-flat" || status=1; \
+	$(SIGNOFF_STEPS) "ir-hier" || status=1; \
 	exit $$status
 
 lane-views-final:

@@ -91,12 +91,16 @@ def read_drops(path, nominal):
     return rows
 
 
-def analyze(level, odb, sources, powers, work, landings=False):
+def analyze(level, odb, sources, powers, work, landings=False, workload=None):
     if not os.path.isfile(odb):
         raise Failure(f"{odb} does not exist")
     env = {"LEVEL_TASK": "analyze", "LEVEL_ODB": os.path.abspath(odb), "LEVEL_OUT": work,
            "LEVEL_SOURCES": sources or "", "LEVEL_POWERS": powers or "",
            "SRAM_FLOOR_W": str(SRAM_FLOOR_W), "SUPPLY_V": str(SUPPLY_V)}
+    if workload:
+        if not os.path.isfile(workload):
+            raise Failure(f"{workload} does not exist")
+        env["LEVEL_WORKLOAD"] = os.path.abspath(workload)
     if landings:
         env["LEVEL_LANDINGS"] = "1"
     try:
@@ -112,6 +116,10 @@ def analyze(level, odb, sources, powers, work, landings=False):
     if block != level:
         raise Failure(f"{odb} holds {block}, not {level}")
     power = float(re.search(r"^POWER (\S+)", text, re.M).group(1))
+    # the workload report lists every instance of the final netlist, so a missing one means another database
+    unlisted = int(re.search(r"^UNLISTED (\S+)", text, re.M).group(1))
+    if workload and unlisted:
+        raise Failure(f"{unlisted} instances of {odb} are not in {workload}")
     srams = [(name, float(watts)) for name, watts in re.findall(r"^SRAM (\S+) (\S+)", text, re.M)]
     fed = dict(re.findall(r"^SOURCES (\S+) (.+)$", text, re.M))
     result = {"power": power, "srams": srams, "fed": fed, "nets": {}}
@@ -148,6 +156,8 @@ def main():
                         help="feed the partitions at their configurations' sources or at the top's via landings")
     parser.add_argument("--strap-um", type=float, default=0.12, help="width of the partitions' M5 straps")
     parser.add_argument("--out", default="build/scripts/ir_hier")
+    parser.add_argument("--workload", help="folder of sign-off runs (LEVEL/power/instances.tsv), whose workload "
+                        "power replaces the vectorless figure")
     parser.add_argument("--sources", action="store_true",
                         help="print each partition's [power] sources at the top's via landings on its first copy, and stop")
     args = parser.parse_args()
@@ -167,6 +177,9 @@ def main():
                 points = ", ".join(f'["M5", {x:g}, {y:g}]' for x, y in sorted(landed.get(first, {}).get(net, ())))
                 print(f"sources.{net} = [{points}]")
         return 0
+
+    def workload(level):
+        return f"{args.workload}/{level}/power/instances.tsv" if args.workload else None
 
     failed = False
     try:
@@ -202,7 +215,7 @@ def main():
                      for net in NETS for _, x, y in points[net])
             print(f"  {on} of {sum(len(points[net]) for net in NETS)} feed points lie on one of the "
                   f"{sum(len(first.get(net, ())) for net in NETS)} via landings of the top on {sorted(instances)[0]}")
-            levels[level] = analyze(level, odb, f"{work}/sources.txt", None, work)
+            levels[level] = analyze(level, odb, f"{work}/sources.txt", None, work, workload=workload(level))
 
         work = f"{out}/epv_top"
         os.makedirs(work, exist_ok=True)
@@ -217,14 +230,16 @@ def main():
             print(f"epv_top: fed at the [power] sources of {args.top_config}")
         else:
             print(f"epv_top: fed over its M9 supply pins ({args.top_config} gives no sources)")
-        levels["epv_top"] = analyze("epv_top", args.top, sources, f"{work}/powers.txt", work, landings=True)
+        levels["epv_top"] = analyze("epv_top", args.top, sources, f"{work}/powers.txt", work, landings=True,
+                                    workload=workload("epv_top"))
     except (Failure, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"error: {error}")
         print("IR-HIER FAIL")
         return 1
 
     print()
-    print(f"supply {SUPPLY_V} V at the typical corner; vectorless power, each SRAM at least {SRAM_FLOOR_W * 1e3:g} mW")
+    activity = "the sign-off runs' workload power" if args.workload else "vectorless power"
+    print(f"supply {SUPPLY_V} V at the typical corner; {activity}, each SRAM at least {SRAM_FLOOR_W * 1e3:g} mW")
     print(f"{'level':<12} {'power mW':>9} {'net':>4} {'drop mV':>8} {'drop':>7} {'share':>6}  worst at")
     for level, result in levels.items():
         for net in NETS:

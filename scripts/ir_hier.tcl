@@ -1,7 +1,11 @@
 # static drop of one level's supply nets, or the via landings on its partitions (LEVEL_TASK feeds)
 
 set block_only [expr {$::env(LEVEL_TASK) eq "feeds"}]
-if {!$block_only} {
+set given_power [expr {[info exists ::env(LEVEL_WORKLOAD)] && $::env(LEVEL_WORKLOAD) ne ""}]
+
+# With Liberty loaded the solver takes each cell's power from the timer and ignores the power set on
+# it, so a run on the workload's power reads no Liberty.
+if {!$block_only && !$given_power} {
   source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
   foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*]] {
     if {![string match *FAKE* $lib] && ![string match *_SRAM_* $lib]} {
@@ -77,6 +81,19 @@ if {$::env(LEVEL_POWERS) ne ""} {
   }
   close $stream
 }
+
+# workload power of each instance, from a sign-off run's power report, in place of the vectorless figure
+set workload [dict create]
+if {$given_power} {
+  set stream [open $::env(LEVEL_WORKLOAD)]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    dict set workload [lindex $fields 0] [lindex $fields 5]
+  }
+  close $stream
+}
+set unlisted 0
 set total 0.0
 set scene [sta::cmd_scene]
 foreach inst [$block getInsts] {
@@ -87,7 +104,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set sta_inst [sta::find_instance $name]
   set watts 0.0
-  if {$sta_inst ne "NULL" && [$sta_inst liberty_cell] ne "NULL"} {
+  # the report writes bus bits without the database's escapes
+  set plain [string map {\\\[ \[ \\\] \]} $name]
+  if {[dict size $workload] && [dict exists $workload $plain]} {
+    set watts [dict get $workload $plain]
+  } elseif {[dict size $workload]} {
+    incr unlisted
+  } elseif {$sta_inst ne "NULL" && [$sta_inst liberty_cell] ne "NULL"} {
     set watts [lindex [sta::instance_power $sta_inst $scene] 3]
   }
   if {[dict exists $given $name]} {
@@ -104,6 +127,7 @@ foreach inst [$block getInsts] {
   set total [expr {$total + $watts}]
 }
 puts "POWER $total"
+puts "UNLISTED $unlisted"
 
 # feed points replace the pins, which stay as the straps' own wires
 set sources [dict create]
