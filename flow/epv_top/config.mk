@@ -60,8 +60,8 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/epv_top/cts_partitions_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/epv_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# routing; hold and setup are repaired after the tree with the margin above, and the repair after
-# global routing would stop at the buffer allowance
+# routing; the top's own global_route.tcl (make top-route) repairs setup and hold on the global
+# route's parasitics and routes the touched nets again, so the stock step's repair stays off
 export SKIP_INCREMENTAL_REPAIR = 1
 # The route is judged by its overflow before the detailed router starts (-allow_congestion only lets
 # the step write its database and report where the overflow lies).

@@ -1,6 +1,6 @@
 # The stock script routes again after its power recovery without -allow_congestion, and stops there
-# (GRT-0116) on the band's overflow, so the top routes globally here and leaves that to the detailed
-# router.
+# (GRT-0116) on any overflow, so the top routes globally here; its overflow is judged from the report
+# before the detailed router is started.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -12,6 +12,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Setup and hold are repaired once more on the global route's parasitics, and the nets that the repair
+# and legalisation touched are routed again. The first route skipped this because hold repair took
+# thousands of buffers; after the tree it now takes a few hundred.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations 1600
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
