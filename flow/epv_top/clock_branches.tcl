@@ -142,10 +142,14 @@ dict for {name master} $partitions {
   set pin [$inst findITerm clk]
   set partition_net [$pin getNet]
   lassign [pin_driver_point $inst] x y
+  # Every branch leaves the trunk's end. The slot cache's pin on its north edge was first fed from
+  # the root by one buffer, and the BUFx2 stages that then made up its delay scale between the corners
+  # unlike the tree (slow +27 ps, fast -6 ps from the top's mean); along the channel and the north
+  # margin its branch is built of the same trunk buffers and wire as the lanes'.
   if {[$master getName] eq "cipher_lane"} {
     set net [branch_along clk_branch_$name $trunk [list [list $channel_x $band_y] [list $x $band_y] [list $x $y]] $branch_master]
   } else {
-    set net [new_buffer $branch_master clk_branch_${name}_0 $x $y $root_net]
+    set net [branch_along clk_branch_$name $trunk [list [list $channel_x $band_y] [list $channel_x $y] [list $x $y]] $branch_master]
   }
   # the branch's last buffer takes over the partition's pin net
   set driver [[$net getFirstOutput] getInst]
@@ -257,13 +261,13 @@ proc gate_of {iterm level} {
     set inst [$driver getInst]
     if {$leaf eq ""} {
       set leaf $inst
-      if {$level eq "leaf"} {
-        break
-      }
     }
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      return $inst
+      # A gated register is delayed only ahead of its gate: a stage between the gate and its
+      # registers would move the gate's enable check earlier against them (page_in_valid to the
+      # page-in steering's gate lost 138 ps that way before repair).
+      return [expr {$level eq "leaf" ? "" : $inst}]
     }
     if {![string match BUF* $master] || [string match clk_* [$inst getName]]} {
       break
