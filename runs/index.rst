@@ -90,6 +90,16 @@ on their typical-only views and are estimates.
      - 18,515 after the router's first round
      - 4,549
      - top_route_1.rst
+   * - lane_route_2
+     - ``cipher_lane``
+     - GDS and SIGNOFF PASS (frozen RTL)
+     - +48.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0 (global route)
+     - 0 router markers, sign-off drc passed
+     - 2,987
+     - lane_route_2.rst
    * - flat_1
      - all levels, flat
      - flat timing on the tree databases (estimated parasitics)
