@@ -59,7 +59,10 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/global_route_done.tcl
 # the overflow left at the south row goes to the detailed router rather than stopping the flow
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose -allow_congestion
+# the first route's passes took 18, 21, 14, 8 and then 3 to 4 minutes each, so ten passes bound the
+# detailed route to about 90 minutes; what is left after them stays in 5_route_drc.rpt
+export DETAILED_ROUTE_END_ITERATION ?= 10
 
 # final
 # the fakerams have no layout, so the stream keeps their outline only

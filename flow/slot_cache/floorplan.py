@@ -194,6 +194,8 @@ def memory_places(plan, core, data_size, tag_size):
         "channel_east": (x_of[2] + width + halo, x_of[3] - halo),
         "band": band,
         "strip": (bottom, south_y - halo),
+        # over the joint of the back-to-back pair, where M5 runs straight down over the SRAMs into the band
+        "pair_joint": (pair_joint - 2.0, pair_joint + 2.0),
     }
     return places, (tag_x, tag_y), regions
 
