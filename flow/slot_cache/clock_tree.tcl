@@ -155,6 +155,73 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 930 "clock tree: $merged branch buffers merged into their roots, $upsized roots upsized"
 
+# Regional drivers: with every branch merged, the root drove 53 gates across the whole block on one
+# net, and at global route, on the router's layers, that net took 340 to 520 ps to its far gates. Its
+# loads are clustered by place (k-means, about eight a cluster), and each cluster gets a BUFx16f at
+# its centre, so that the root drives a few buffers and no net spans the block.
+set root [$block findInst clkbuf_0_clk]
+set root_net [output_net $root]
+set points {}
+foreach iterm [clock_loads $root_net] {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend points [list $iterm $x $y]
+}
+set count [expr {max(1, int(ceil([llength $points] / 8.0)))}]
+set centres {}
+for {set k 0} {$k < $count} {incr k} {
+  lappend centres [lrange [lindex [lsort -integer -index 2 $points] [expr {$k * [llength $points] / $count}]] 1 2]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set members [lrepeat $count {}]
+  foreach point $points {
+    lassign $point iterm x y
+    set best 0
+    set best_distance inf
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lindex $centres $k] cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    lset members $best [concat [lindex $members $best] [list $point]]
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lindex $members $k]
+    if {[llength $group]} {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      lset centres $k [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+}
+set regional [$db findMaster BUFx16f_ASAP7_75t_L]
+for {set k 0} {$k < $count} {incr k} {
+  set group [lindex $members $k]
+  if {![llength $group]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $regional "clkbuf_region_$k"]
+  set net [odb::dbNet_create $block "clkbuf_region_${k}_net"]
+  $net setSigType CLOCK
+  foreach point $group {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  lassign [lindex $centres $k] cx cy
+  $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 938 "clock tree: the root's [llength $points] loads in $count regions, each behind a buffer"
+
 # register clock pins below a net, through buffers and gates
 proc sinks_below {net} {
   set found {}
