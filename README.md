@@ -87,6 +87,7 @@ each level and the project's own scripts. It takes hours.
 | `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
 | `make scan-shift`, `make slvt-share`, `make floorplan-figures`, `make ir-hier` | scan shift of every chain, SLVT share, utilization and channels, drop of each level and their sum |
 | `make signoff` | all of the above from a clean checkout, and the sign-off command at every level |
+| `make handoff` | hand-off views of every level in `build/handoff`: GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at each corner |
 
 The project's scripts each end on a PASS or FAIL line, and each has a
 self-test target that must see it fail on a bad input.
