@@ -14,7 +14,7 @@ signoff:
 	$(SIGNOFF_STEPS) "top-final" || status=1; \
 	$(SIGNOFF_STEPS) "signoff-lane" "signoff-slot" "signoff-top" \
 		"four-state scan-shift slvt-share floorplan-figures" "flat-timing clock-flat" || status=1; \
-	$(SIGNOFF_STEPS) "ir-hier" || status=1; \
+	$(SIGNOFF_STEPS) "ir-hier" "handoff" || status=1; \
 	exit $$status
 
 lane-views-final:
