@@ -67,6 +67,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the step write its database and report where the overflow lies).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tcl
+# The detailed router's rounds after the 20th clear a handful of markers each, and the stage must end
+# in time for fill and GDS; what is left is reported.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/epv_top/final_rc.tcl
 
 # GDS, merged with the partitions' own
