@@ -53,11 +53,11 @@ names = ["test_mode"]
 reason = "the lane has no reset synchronizer for test_mode to bypass; the port keeps the partitions' test interface alike"
 
 # feed points where the top's via stacks land on the M5 straps of u_lane0, under the top's M8 straps
-# 10.8 um apart; printed from the top's floorplan by scripts/ir_hier.py --sources. The mirrored lanes
-# of the south row get the same pitch at other heights.
+# 10.8 um apart; printed from the top's floorplan by scripts/ir_hier.py --sources.
+# The mirrored lanes of the south row get the same pitch at other heights.
 [power]
-sources.VDD = [["M5", 3.972, 5.77], ["M5", 3.972, 16.57], ["M5", 3.972, 27.37], ["M5", 3.972, 38.17], ["M5", 3.972, 48.97], ["M5", 9.372, 5.77], ["M5", 9.372, 16.57], ["M5", 9.372, 27.37], ["M5", 9.372, 38.17], ["M5", 9.372, 48.97], ["M5", 14.772, 5.77], ["M5", 14.772, 16.57], ["M5", 14.772, 27.37], ["M5", 14.772, 38.17], ["M5", 14.772, 48.97], ["M5", 20.172, 5.77], ["M5", 20.172, 16.57], ["M5", 20.172, 27.37], ["M5", 20.172, 38.17], ["M5", 20.172, 48.97], ["M5", 25.572, 5.77], ["M5", 25.572, 16.57], ["M5", 25.572, 27.37], ["M5", 25.572, 38.17], ["M5", 25.572, 48.97], ["M5", 30.972, 5.77], ["M5", 30.972, 16.57], ["M5", 30.972, 27.37], ["M5", 30.972, 38.17], ["M5", 30.972, 48.97], ["M5", 36.372, 5.77], ["M5", 36.372, 16.57], ["M5", 36.372, 27.37], ["M5", 36.372, 38.17], ["M5", 36.372, 48.97], ["M5", 41.772, 5.77], ["M5", 41.772, 16.57], ["M5", 41.772, 27.37], ["M5", 41.772, 38.17], ["M5", 41.772, 48.97], ["M5", 47.172, 5.77], ["M5", 47.172, 16.57], ["M5", 47.172, 27.37], ["M5", 47.172, 38.17], ["M5", 47.172, 48.97], ["M5", 52.572, 5.77], ["M5", 52.572, 16.57], ["M5", 52.572, 27.37], ["M5", 52.572, 38.17], ["M5", 52.572, 48.97], ["M5", 57.972, 5.77], ["M5", 57.972, 16.57], ["M5", 57.972, 27.37], ["M5", 57.972, 38.17], ["M5", 57.972, 48.97], ["M5", 63.372, 5.77], ["M5", 63.372, 16.57], ["M5", 63.372, 27.37], ["M5", 63.372, 38.17], ["M5", 63.372, 48.97], ["M5", 68.772, 5.77], ["M5", 68.772, 16.57], ["M5", 68.772, 27.37], ["M5", 68.772, 38.17], ["M5", 68.772, 48.97], ["M5", 74.172, 5.77], ["M5", 74.172, 16.57], ["M5", 74.172, 27.37], ["M5", 74.172, 38.17], ["M5", 74.172, 48.97], ["M5", 79.572, 5.77], ["M5", 79.572, 16.57], ["M5", 79.572, 27.37], ["M5", 79.572, 38.17], ["M5", 79.572, 48.97], ["M5", 84.972, 5.77], ["M5", 84.972, 16.57], ["M5", 84.972, 27.37], ["M5", 84.972, 38.17], ["M5", 84.972, 48.97], ["M5", 90.372, 5.77], ["M5", 90.372, 16.57], ["M5", 90.372, 27.37], ["M5", 90.372, 38.17], ["M5", 90.372, 48.97]]
-sources.VSS = [["M5", 3.78, 2.57], ["M5", 3.78, 13.37], ["M5", 3.78, 24.17], ["M5", 3.78, 34.97], ["M5", 3.78, 45.77], ["M5", 3.78, 56.57], ["M5", 9.18, 2.57], ["M5", 9.18, 13.37], ["M5", 9.18, 24.17], ["M5", 9.18, 34.97], ["M5", 9.18, 45.77], ["M5", 9.18, 56.57], ["M5", 14.58, 2.57], ["M5", 14.58, 13.37], ["M5", 14.58, 24.17], ["M5", 14.58, 34.97], ["M5", 14.58, 45.77], ["M5", 14.58, 56.57], ["M5", 19.98, 2.57], ["M5", 19.98, 13.37], ["M5", 19.98, 24.17], ["M5", 19.98, 34.97], ["M5", 19.98, 45.77], ["M5", 19.98, 56.57], ["M5", 25.38, 2.57], ["M5", 25.38, 13.37], ["M5", 25.38, 24.17], ["M5", 25.38, 34.97], ["M5", 25.38, 45.77], ["M5", 25.38, 56.57], ["M5", 30.78, 2.57], ["M5", 30.78, 13.37], ["M5", 30.78, 24.17], ["M5", 30.78, 34.97], ["M5", 30.78, 45.77], ["M5", 30.78, 56.57], ["M5", 36.18, 2.57], ["M5", 36.18, 13.37], ["M5", 36.18, 24.17], ["M5", 36.18, 34.97], ["M5", 36.18, 45.77], ["M5", 36.18, 56.57], ["M5", 41.58, 2.57], ["M5", 41.58, 13.37], ["M5", 41.58, 24.17], ["M5", 41.58, 34.97], ["M5", 41.58, 45.77], ["M5", 41.58, 56.57], ["M5", 46.98, 2.57], ["M5", 46.98, 13.37], ["M5", 46.98, 24.17], ["M5", 46.98, 34.97], ["M5", 46.98, 45.77], ["M5", 46.98, 56.57], ["M5", 52.38, 2.57], ["M5", 52.38, 13.37], ["M5", 52.38, 24.17], ["M5", 52.38, 34.97], ["M5", 52.38, 45.77], ["M5", 52.38, 56.57], ["M5", 57.78, 2.57], ["M5", 57.78, 13.37], ["M5", 57.78, 24.17], ["M5", 57.78, 34.97], ["M5", 57.78, 45.77], ["M5", 57.78, 56.57], ["M5", 63.18, 2.57], ["M5", 63.18, 13.37], ["M5", 63.18, 24.17], ["M5", 63.18, 34.97], ["M5", 63.18, 45.77], ["M5", 63.18, 56.57], ["M5", 68.58, 2.57], ["M5", 68.58, 13.37], ["M5", 68.58, 24.17], ["M5", 68.58, 34.97], ["M5", 68.58, 45.77], ["M5", 68.58, 56.57], ["M5", 73.98, 2.57], ["M5", 73.98, 13.37], ["M5", 73.98, 24.17], ["M5", 73.98, 34.97], ["M5", 73.98, 45.77], ["M5", 73.98, 56.57], ["M5", 79.38, 2.57], ["M5", 79.38, 13.37], ["M5", 79.38, 24.17], ["M5", 79.38, 34.97], ["M5", 79.38, 45.77], ["M5", 79.38, 56.57], ["M5", 84.78, 2.57], ["M5", 84.78, 13.37], ["M5", 84.78, 24.17], ["M5", 84.78, 34.97], ["M5", 84.78, 45.77], ["M5", 84.78, 56.57], ["M5", 90.18, 2.57], ["M5", 90.18, 13.37], ["M5", 90.18, 24.17], ["M5", 90.18, 34.97], ["M5", 90.18, 45.77], ["M5", 90.18, 56.57]]
+sources.VDD = [["M5", 3.972, 6.04], ["M5", 3.972, 16.84], ["M5", 3.972, 27.64], ["M5", 3.972, 38.44], ["M5", 3.972, 49.24], ["M5", 9.372, 6.04], ["M5", 9.372, 16.84], ["M5", 9.372, 27.64], ["M5", 9.372, 38.44], ["M5", 9.372, 49.24], ["M5", 14.772, 6.04], ["M5", 14.772, 16.84], ["M5", 14.772, 27.64], ["M5", 14.772, 38.44], ["M5", 14.772, 49.24], ["M5", 20.172, 6.04], ["M5", 20.172, 16.84], ["M5", 20.172, 27.64], ["M5", 20.172, 38.44], ["M5", 20.172, 49.24], ["M5", 25.572, 6.04], ["M5", 25.572, 16.84], ["M5", 25.572, 27.64], ["M5", 25.572, 38.44], ["M5", 25.572, 49.24], ["M5", 30.972, 6.04], ["M5", 30.972, 16.84], ["M5", 30.972, 27.64], ["M5", 30.972, 38.44], ["M5", 30.972, 49.24], ["M5", 36.372, 6.04], ["M5", 36.372, 16.84], ["M5", 36.372, 27.64], ["M5", 36.372, 38.44], ["M5", 36.372, 49.24], ["M5", 41.772, 6.04], ["M5", 41.772, 16.84], ["M5", 41.772, 27.64], ["M5", 41.772, 38.44], ["M5", 41.772, 49.24], ["M5", 47.172, 6.04], ["M5", 47.172, 16.84], ["M5", 47.172, 27.64], ["M5", 47.172, 38.44], ["M5", 47.172, 49.24], ["M5", 52.572, 6.04], ["M5", 52.572, 16.84], ["M5", 52.572, 27.64], ["M5", 52.572, 38.44], ["M5", 52.572, 49.24], ["M5", 57.972, 6.04], ["M5", 57.972, 16.84], ["M5", 57.972, 27.64], ["M5", 57.972, 38.44], ["M5", 57.972, 49.24], ["M5", 63.372, 6.04], ["M5", 63.372, 16.84], ["M5", 63.372, 27.64], ["M5", 63.372, 38.44], ["M5", 63.372, 49.24], ["M5", 68.772, 6.04], ["M5", 68.772, 16.84], ["M5", 68.772, 27.64], ["M5", 68.772, 38.44], ["M5", 68.772, 49.24], ["M5", 74.172, 6.04], ["M5", 74.172, 16.84], ["M5", 74.172, 27.64], ["M5", 74.172, 38.44], ["M5", 74.172, 49.24], ["M5", 79.572, 6.04], ["M5", 79.572, 16.84], ["M5", 79.572, 27.64], ["M5", 79.572, 38.44], ["M5", 79.572, 49.24], ["M5", 84.972, 6.04], ["M5", 84.972, 16.84], ["M5", 84.972, 27.64], ["M5", 84.972, 38.44], ["M5", 84.972, 49.24], ["M5", 90.372, 6.04], ["M5", 90.372, 16.84], ["M5", 90.372, 27.64], ["M5", 90.372, 38.44], ["M5", 90.372, 49.24]]
+sources.VSS = [["M5", 3.78, 2.84], ["M5", 3.78, 13.64], ["M5", 3.78, 24.44], ["M5", 3.78, 35.24], ["M5", 3.78, 46.04], ["M5", 3.78, 56.84], ["M5", 9.18, 2.84], ["M5", 9.18, 13.64], ["M5", 9.18, 24.44], ["M5", 9.18, 35.24], ["M5", 9.18, 46.04], ["M5", 9.18, 56.84], ["M5", 14.58, 2.84], ["M5", 14.58, 13.64], ["M5", 14.58, 24.44], ["M5", 14.58, 35.24], ["M5", 14.58, 46.04], ["M5", 14.58, 56.84], ["M5", 19.98, 2.84], ["M5", 19.98, 13.64], ["M5", 19.98, 24.44], ["M5", 19.98, 35.24], ["M5", 19.98, 46.04], ["M5", 19.98, 56.84], ["M5", 25.38, 2.84], ["M5", 25.38, 13.64], ["M5", 25.38, 24.44], ["M5", 25.38, 35.24], ["M5", 25.38, 46.04], ["M5", 25.38, 56.84], ["M5", 30.78, 2.84], ["M5", 30.78, 13.64], ["M5", 30.78, 24.44], ["M5", 30.78, 35.24], ["M5", 30.78, 46.04], ["M5", 30.78, 56.84], ["M5", 36.18, 2.84], ["M5", 36.18, 13.64], ["M5", 36.18, 24.44], ["M5", 36.18, 35.24], ["M5", 36.18, 46.04], ["M5", 36.18, 56.84], ["M5", 41.58, 2.84], ["M5", 41.58, 13.64], ["M5", 41.58, 24.44], ["M5", 41.58, 35.24], ["M5", 41.58, 46.04], ["M5", 41.58, 56.84], ["M5", 46.98, 2.84], ["M5", 46.98, 13.64], ["M5", 46.98, 24.44], ["M5", 46.98, 35.24], ["M5", 46.98, 46.04], ["M5", 46.98, 56.84], ["M5", 52.38, 2.84], ["M5", 52.38, 13.64], ["M5", 52.38, 24.44], ["M5", 52.38, 35.24], ["M5", 52.38, 46.04], ["M5", 52.38, 56.84], ["M5", 57.78, 2.84], ["M5", 57.78, 13.64], ["M5", 57.78, 24.44], ["M5", 57.78, 35.24], ["M5", 57.78, 46.04], ["M5", 57.78, 56.84], ["M5", 63.18, 2.84], ["M5", 63.18, 13.64], ["M5", 63.18, 24.44], ["M5", 63.18, 35.24], ["M5", 63.18, 46.04], ["M5", 63.18, 56.84], ["M5", 68.58, 2.84], ["M5", 68.58, 13.64], ["M5", 68.58, 24.44], ["M5", 68.58, 35.24], ["M5", 68.58, 46.04], ["M5", 68.58, 56.84], ["M5", 73.98, 2.84], ["M5", 73.98, 13.64], ["M5", 73.98, 24.44], ["M5", 73.98, 35.24], ["M5", 73.98, 46.04], ["M5", 73.98, 56.84], ["M5", 79.38, 2.84], ["M5", 79.38, 13.64], ["M5", 79.38, 24.44], ["M5", 79.38, 35.24], ["M5", 79.38, 46.04], ["M5", 79.38, 56.84], ["M5", 84.78, 2.84], ["M5", 84.78, 13.64], ["M5", 84.78, 24.44], ["M5", 84.78, 35.24], ["M5", 84.78, 46.04], ["M5", 84.78, 56.84], ["M5", 90.18, 2.84], ["M5", 90.18, 13.64], ["M5", 90.18, 24.44], ["M5", 90.18, 35.24], ["M5", 90.18, 46.04], ["M5", 90.18, 56.84]]
 
 # the slot cache's SRAMs, which the top-level bench simulates around the lane
 [[macro]]
