@@ -94,7 +94,10 @@ run's own record. The run wrote the lane's row to ``runs/signoff.csv``.
     figures: ... cell_area_um2=2987 power_mw=8.3089 setup_slack_ns=0.048943 hold_slack_ns=0.006991
 
 With those rows removed, the second whole run (``signoff run
-signoff/cipher_lane.toml -j 5``) passed::
+signoff/cipher_lane.toml -j 5``) passed. The top's floorplan then moved the
+lanes by 0.27 um, since the lane's new outline is 93.582 by 59.94 um, so the
+feed points were printed again and a third whole run (``-j 4``) passed as
+well, with 0.338% (2.36 mV) of drop::
 
     SIGNOFF PASS cipher_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
