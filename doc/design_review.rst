@@ -159,7 +159,7 @@ open stand in the sign-off pending list with their figures.
    * - R22
      - With the 135 um slot cache the die kept its height, and the strip under the slot cache fell from 23.4 to 12.3 um: 981 um² of rows for the serializer's 1,169 um² of cells.
      - serious
-     - Open. The strip is sized from what it holds (about 20 um of rows at 55%), so the die grows to about 162 um (aspect 1.91).
+     - The strip is sized from what it holds (20 um of rows), and the die is as tall as the strip, the slot cache and the north margin: 310.122 by 162 um (aspect 1.91), band 34.2 um.
      - top floorplan generator and the utilization script on the top
    * - R23
      - The lane's 15 ps minimum input delay assumed a repeater after every top register and at most 20 ps of early clock. As built, lane inputs are driven by an inverter straight from the flop (34 ps at the fast corner), and the top's earliest register is 27 ps ahead of its mean, which leaves 7 ps.
@@ -169,12 +169,12 @@ open stand in the sign-off pending list with their figures.
    * - R24
      - The top's tree was balanced against partition views written before the partitions had trees, so the lanes' and slot cache's registers reach 663 to 813 ps, against 595 ps, and skew is 431 ps.
      - serious
-     - Open. The top's tree step refuses a view without clock tree arcs, and its views are rewritten from each partition's tree database before it runs.
+     - The top's tree step stops with an error (FLW-0981) on a view without clock tree arcs, and balances each branch to the insertion that the partition's view gives at both corners. The views come from the lane's routed database and the slot cache's tree database.
      - flat clock script at both corners
    * - R25
      - Even balanced to views with trees, the lane trunk (272 ps) and the slot cache's tree (360 ps mean, 107 ps spread behind one pin) put the latest register at 587 to 599 ps before the 5% derate.
      - serious
-     - Open. The slot cache's tree is rebuilt as the lane's was (branch buffers merged, leaves trimmed to about 15 ps, at most 250 ps), and the lanes' trunk is brought within 250 ps.
+     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps.
      - flat clock script at both corners
    * - R26
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.
