@@ -33,10 +33,12 @@ outside the SRAMs and their halos holds 4,787 um2 of rows, so the synthesized
 logic with 3,000 hold buffers (2,118 um2) fills 44%.
 
 The top is built outward from the partitions' outlines: 4 um margins, 10 um
-between the lanes, 12 um from the lanes to the slot cache and a 24 um band.
-With lanes of 93.096 by 59.67 um (52% of their synthesized area) the die is
-309.15 by 151.2 um, an aspect of 2.04. The slot cache sits under the north
-margin, and the 23.4 um left below it is the serializer's strip.
+between the lanes and 12 um from the lanes to the slot cache. The die is as
+tall as the serializer's strip (20 um of rows under the slot cache's 2 um
+halo), the 135 um slot cache and the north margin, and the height that the
+lane rows leave goes to the band. With lanes of 93.582 by 59.94 um (52% of
+their synthesized area on the frozen RTL) the die is 310.122 by 162 um, an
+aspect of 1.91, with a 34.2 um band and a 23.08 um strip (top_route_2).
 
 Delays outside the slot cache
 -----------------------------

@@ -563,10 +563,10 @@ SRAM, and into which every channel opens. The lookup, update and response
 ports lie on the west edge at the band's height. The slot cache becomes
 93.0 by 135 um, 8.9% more area, at 44.2% with the expected hold buffers
 (slot_route_1). The south row's channels still overflow (design review
-R21), so this floorplan is not final. The strip below the slot cache must
-hold the serializer in about 20 um of rows (design review R22), which makes
-the outline about 309 by 162 um (aspect 1.91). The outline is fixed at RTL
-freeze.
+R21). The strip below the slot cache holds the serializer in 20 um of rows
+(design review R22). At RTL freeze (012803f) the lane is 93.582 by 59.94 um
+and the outline is 310.122 by 162 um (aspect 1.91), which is now fixed
+(top_route_2).
 
 Pins
 ~~~~
