@@ -154,7 +154,7 @@ open stand in the sign-off pending list with their figures.
    * - R21
      - In the slot cache with a logic band between two SRAM rows, the north row's read and write data (512 nets) must cross the south row, where M2 and M4 are blocked. Of 2,481 global-route overflows, 973 lie in tiles with no horizontal capacity, which no route on M1 to M5 can build.
      - serious
-     - Open. Both rows' pin edges must face logic that holds their line buffers, or the slot cache gets a layer over its SRAMs. The floorplan is reworked before the slot cache is routed.
+     - Partly fixed. Each north slot's line pins sit under the south SRAM of its column, so that their nets climb on M5 over the south row, and global-route overflow fell from 1,715 to 895 (slot_route_2). About 90 nets still join the two south channels across the back-to-back SRAM pair, and detailed routing left 6,153 markers after three passes. Open: keep that logic in one channel.
      - slot cache global route with no overflow, then detailed route without violations
    * - R22
      - With the 135 um slot cache the die kept its height, and the strip under the slot cache fell from 23.4 to 12.3 um: 981 um² of rows for the serializer's 1,169 um² of cells.
@@ -164,7 +164,7 @@ open stand in the sign-off pending list with their figures.
    * - R23
      - The lane's 15 ps minimum input delay assumed a repeater after every top register and at most 20 ps of early clock. As built, lane inputs are driven by an inverter straight from the flop (34 ps at the fast corner), and the top's earliest register is 27 ps ahead of its mean, which leaves 7 ps.
      - serious
-     - Open. Either the top places a delay stage ahead of each lane input fan-out and checks hold against views from the lane's tree, or the budget falls to the measured earliest change.
+     - Open. On the routed top, ``in_valid`` of lanes 0 and 2 changes 12.9 ps after the lane's mean clock, under the 15 ps budget, while hold against the routed lane's view keeps at least 20.6 ps at every lane input (top_route_2). The budget holds through the view's hold times, not as a minimum delay, until flat timing confirms it or the budget falls to 12 ps.
      - flat timing at the fast corner in both modes, hold at every lane input
    * - R24
      - The top's tree was balanced against partition views written before the partitions had trees, so the lanes' and slot cache's registers reach 663 to 813 ps, against 595 ps, and skew is 431 ps.
