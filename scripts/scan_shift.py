@@ -235,6 +235,36 @@ def wrapper(modules, top, chains, target):
         stream.write(f"  {top} dut (\n" + ",\n".join(lines) + "\n  );\n\nendmodule\n")
 
 
+def clock_gate_models(netlists, target):
+    """The latch and AND of every clock gate flavour and size in the netlists, which Liberty gives no model."""
+    with open(target, "w") as stream:
+        for name in sorted({name for path in netlists for name in re.findall(r"\bICG\w+_ASAP7_75t_\w+", open(path).read())}):
+            stream.write(GATE_MODEL.format(name=name))
+    return target
+
+
+GATE_MODEL = """module {name} (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
+
+"""
+
+
 def simulate(level, netlists, expected, modules, work, threads):
     count = CHAINS[level]
     wrapper(modules, level, count, f"{work}/scan_dut.sv")
@@ -242,7 +272,7 @@ def simulate(level, netlists, expected, modules, work, threads):
         for length, invert in expected:
             stream.write(f"{length:x}\n{invert:x}\n")
     longest = max([length for length, _ in expected] + [1])
-    sources = [cell_models(os.path.dirname(work)), f"{ROOT}/tb/scan/ICGx1_ASAP7_75t_R.sv"]
+    sources = [cell_models(os.path.dirname(work)), clock_gate_models(netlists, f"{work}/clock_gates.sv")]
     sources += [f"{ROOT}/tb/models/{name}.sv" for name in MEMORIES]
     sources += netlists + [f"{work}/scan_dut.sv", f"{ROOT}/tb/scan/scan_tb.sv"]
     for name in sources:

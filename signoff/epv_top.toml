@@ -38,6 +38,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# status format
+[[allow]]
+what = "constant_output"
+names = ["status_data[47]", "status_data[46]", "status_data[45]", "status_data[44]", "status_data[43]", "status_data[42]", "status_data[41]", "status_data[40]", "status_data[39]", "status_data[38]", "status_data[37]", "status_data[36]", "status_data[35]", "status_data[34]", "status_data[33]", "status_data[32]", "status_data[15]", "status_data[14]", "status_data[13]", "status_data[12]", "status_data[11]", "status_data[10]", "status_data[9]", "status_data[8]", "status_data[7]", "status_data[6]"]
+reason = "bits 47 to 32 and 15 to 8 of a status are reserved and zero, and bits 7 and 6 of its lane number are zero with four lanes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
