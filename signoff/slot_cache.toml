@@ -78,6 +78,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slot cache has no reset synchronizer for test_mode to bypass; the port keeps the partitions' test interface alike"
+
 # feed points where the top's via stacks land on the M5 straps of u_slot_cache, under the top's M8 straps
 # 10.8 um apart; printed from the top's floorplan by scripts/ir_hier.py --sources.
 [power]
