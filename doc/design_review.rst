@@ -164,7 +164,7 @@ open stand in the sign-off pending list with their figures.
    * - R23
      - The lane's 15 ps minimum input delay assumed a repeater after every top register and at most 20 ps of early clock. As built, lane inputs are driven by an inverter straight from the flop (34 ps at the fast corner), and the top's earliest register is 27 ps ahead of its mean, which leaves 7 ps.
      - serious
-     - Open. On the routed top, ``in_valid`` of lanes 0 and 2 changes 12.9 ps after the lane's mean clock, under the 15 ps budget, while hold against the routed lane's view keeps at least 20.6 ps at every lane input (top_route_2). The budget holds through the view's hold times, not as a minimum delay, until flat timing confirms it or the budget falls to 12 ps.
+     - Open. On the routed top, ``in_valid`` of lanes 0 and 2 changes 12.9 ps after the lane's mean clock, under the 15 ps budget, while hold against the routed lane's view keeps at least 20.6 ps at every lane input (top_route_2). The budget holds through the view's hold times, not as a minimum delay, and flat timing confirms it: ``in_valid`` of lane 0 keeps +12.6 ps of hold flat against +11.8 ps alone at the fast corner (flat_2).
      - flat timing at the fast corner in both modes, hold at every lane input
    * - R24
      - The top's tree was balanced against partition views written before the partitions had trees, so the lanes' and slot cache's registers reach 663 to 813 ps, against 595 ps, and skew is 431 ps.
@@ -174,13 +174,13 @@ open stand in the sign-off pending list with their figures.
    * - R25
      - Even balanced to views with trees, the lane trunk (272 ps) and the slot cache's tree (360 ps mean, 107 ps spread behind one pin) put the latest register at 587 to 599 ps before the 5% derate.
      - serious
-     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps.
+     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. Open: detailed routing took the slot cache's fill buffer clock nets around its full channels, so its final registers reach 425 ps, and flat insertion is 801.6 ps with 298.9 ps of skew (flat_2).
      - flat clock script at both corners
    * - R26
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.
      - minor
      - Budgets from the placed top: lookup 450 ps, ``rst_n`` 400 ps, scan 700 ps in ``func`` and 4,300 ps in ``shift``.
-     - flat timing comparison (run flat_1 found it; not yet rerun with the new budgets)
+     - flat timing comparison (flat_1 found it). On the final databases (flat_2) the slot cache's response outputs are still up to 190 ps worse flat than alone, now because its routed tree clocks their registers late; open with R25.
    * - R27
      - The reset synchronizer clears at once, but its registered copy does not, so a pin that falls less than about 100 ps before an edge takes effect one edge later than the interface stated.
      - minor
