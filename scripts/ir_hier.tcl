@@ -30,6 +30,18 @@ if {$block_only} {
     set box [$inst getBBox]
     puts "PARTITION [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     foreach name {VDD VSS} {
+      # a via of the top's own grid may stand inside the partition's box, off the partition's pins
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq $name} {
+          foreach pair [$iterm getGeometries] {
+            lassign $pair layer rect
+            if {[$layer getName] eq "M5"} {
+              lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+          }
+        }
+      }
       foreach wire [[$block findNet $name] getSWires] {
         foreach shape [$wire getWires] {
           if {![$shape isVia]} {
@@ -41,7 +53,15 @@ if {$block_only} {
           }
           set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
           set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set on_pin 0
+          foreach pin $pins {
+            lassign $pin left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+              set on_pin 1
+              break
+            }
+          }
+          if {$on_pin} {
             puts "LANDING [$inst getName] $name $x $y [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
           }
         }
