@@ -9,16 +9,20 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top after its clock tree and global route: four lanes, the slot cache to the east, top logic in the band, strip and channels](runs/top_route_1.png)
+![epv_top routed: four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_2.png)
 
-The design is not signed off. The cipher lane has been routed to GDS and
-through one whole sign-off run, which failed only on its RTL comparison
-(the layout predates the last RTL change) and on the missing record. The
-slot cache and the top have their clock trees and global routes, and their
-detailed routing has not finished, so neither has a GDS or a whole sign-off
-run yet. Every known miss stands in `signoff/pending` with its figure, and
-the design review's rows R21 to R27 give the open faults of this layout
-pass. The DIGIT_WIDTH of the lane is 16.
+The design is not signed off. Every level now has a GDS and a whole
+sign-off run on record in both modes (`func` and `shift`). The cipher lane
+passes: SIGNOFF PASS on the frozen RTL with setup +48.9 ps at the slow
+corner and hold +7.0 ps at the fast corner (lane_route_2). The slot cache
+and the top were routed to GDS with their detailed routes stopped early,
+so they still carry router markers, and their runs fail on routing, DRC,
+LVS shorts, slack and clocks. The cause of most of the timing misses is the
+slot cache's routed clock tree, whose fill buffer registers arrive up to
+161 ps after the mean, while the top was balanced to the slot cache's tree
+view. Every known miss stands in `signoff/pending` with its figure, and the
+design review's rows R21 to R27 give the open faults. The DIGIT_WIDTH of the
+lane is 16.
 
 The RTL is frozen at commit 012803f, which took `cmd_ready` from the
 command's opcode alone and moved the order queue's shift ahead of the slot
@@ -35,28 +39,28 @@ are estimates.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (RTL) | bench `workload`, 0c57584 |
-| cycles a block | at most 10 | 10.00 (RTL) | bench `workload`, 0c57584 |
-| uncontended slot hit | at most 8 cycles | 8 (RTL) | bench `workload`, 0c57584 |
-| setup, slow corner, `cipher_lane` | not negative | +57.5 ps, extracted, sign-off | lane_route_1, 293a644 |
-| hold, fast corner, `cipher_lane` | not negative | +5.5 ps, extracted, sign-off | lane_route_1, 293a644 |
-| setup, slow corner, `slot_cache` | not negative | -365.6 ps at global route (flow) | slot_route_1, 0c57584 |
-| setup, slow corner, `epv_top` | not negative | -5.7 ps after the tree, -208.5 ps at global route (flow, placed partition views) | top_route_1, 0c57584 |
-| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup -155.4 ps, hold -205.7 ps, 2,631 checks over 20 ps (trees, estimated parasitics) | flat_1 |
-| clock insertion delay, flat | at most 595 ps | 736.2 ps (trees at every level, estimated parasitics); lane alone 262 ps | flat_1, lane_route_1 |
-| clock skew, flat | at most 100 ps | 329.6 ps | flat_1 |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.755% (sign-off); the project's vectorless sum 4.59% at the lanes | lane_route_1, scripts_1 |
-| SLVT share | at most 35% of cells | 17.4% over the design (lane 22.3%, slot cache 11.4%, top 6.1%) | scripts_1 |
-| outline | about 2:1 | 309.15 by 151.2 um (2.04); the 135 um slot cache needs about 162 um (design review R22) | top_route_1, slot_route_1 |
-| utilization, lane | 52% | 52.0% floorplan, 57.5% routed | lane_route_1, scripts_1 |
-| utilization, slot cache | 52% | 44.2% floorplan with the expected hold buffers, 57.9% after the tree | slot_route_1, scripts_1 |
-| plain channels | at most 12 um | 10.0 um between lanes, 12.0 um to the slot cache | scripts_1 |
+| throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (RTL) | bench `workload`, 012803f |
+| cycles a block | at most 10 | 10.00 (RTL) | bench `workload`, 012803f |
+| uncontended slot hit | at most 8 cycles | 8 (RTL) | bench `workload`, 012803f |
+| setup, slow corner, `cipher_lane` | not negative | +48.9 ps, extracted, sign-off | lane_route_2, 012803f |
+| hold, fast corner, `cipher_lane` | not negative | +7.0 ps, extracted, sign-off | lane_route_2, 012803f |
+| setup and hold, `slot_cache` | not negative | setup -71.5 ps (slow), hold -110.0 ps (fast), extracted, sign-off | slot_route_2, 012803f |
+| setup and hold, `epv_top` | not negative | setup -93.5 ps (slow), hold -111.4 ps at the slow corner and worse at the fast, extracted, sign-off, on the slot cache's final view | top_route_2, 012803f |
+| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup -99.3 ps, hold -180.0 ps, 4,028 checks over 20 ps (final databases, extracted) | flat_2 |
+| clock insertion delay, flat | at most 595 ps | 801.6 ps at the slow corner, at the slot cache's fill buffer; top and lanes 464 to 558 ps; lane alone 253.4 ps, slot cache 263.9 ps mean | flat_2, lane_route_2, slot_route_2 |
+| clock skew, flat | at most 100 ps | 298.9 ps slow, 250.1 ps fast | flat_2 |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.338%, slot cache 1.032%, fed at the top's via landings (sign-off) | lane_route_2, slot_route_2 |
+| SLVT share | at most 35% of cells | 19.4% over the design (lane 24.3%, slot cache 12.0%, top 7.0%) | scripts_2 |
+| outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | top_route_2 |
+| utilization, lane | 52% | 52% of the core synthesized, 57.0% routed | lane_route_2, scripts_2 |
+| utilization, slot cache | 52% | 44.2% synthesized with the expected hold buffers, 59.5% routed | slot_route_2, scripts_2 |
+| plain channels | at most 12 um | 10.002 um between lanes, 12.066 um to the slot cache (over by 66 nm) | scripts_2 |
 | cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,605, 13,468, 20,936 | lane_place_1, slot_place_1, top_place_1 |
 | line and branch coverage | 90% each | passed at every level | sign-off `coverage` in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 28 of 30 | sign-off `mutants`, 0c57584 |
-| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, 18,574 flops, every chain shifts clean | scripts_1 |
-| control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state`, 0c57584 |
-| routing, DRC, LVS, antennas | clean | lane clean; slot cache and top unfinished | lane_route_1 |
+| mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 28 of 30 | sign-off `mutants`, 012803f (top), 0c57584 (partitions) |
+| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, 18,574 flops, every chain shifts clean on the final netlists | scripts_2 |
+| control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state`, 012803f |
+| routing, DRC, LVS | clean | lane clean; slot cache 6,153 router markers and 292 LVS shorts, top 2,014 router markers and 76 LVS shorts | lane_route_2, slot_route_2, top_route_2 |
 
 ## Build and test
 
