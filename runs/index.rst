@@ -100,6 +100,26 @@ on their typical-only views and are estimates.
      - 0 router markers, sign-off drc passed
      - 2,987
      - lane_route_2.rst
+   * - slot_route_2
+     - ``slot_cache``
+     - GDS, detailed route stopped after three passes; sign-off run recorded (FAIL)
+     - -71.5 (sign-off)
+     - -1,863 (sign-off, 41 endpoints)
+     - -110.0 (sign-off, fast)
+     - 895 (global route)
+     - 6,153 router markers
+     - 2,790
+     - slot_route_2.rst
+   * - top_route_2
+     - ``epv_top``
+     - GDS, detailed route stopped after two rounds; sign-off run recorded (FAIL)
+     - -93.5 (sign-off, on the slot cache's final view)
+     - -3,004 (sign-off, 61 endpoints)
+     - -162.7 (sign-off, fast)
+     - 0 (global route)
+     - 2,014 router markers
+     - 4,797
+     - top_route_2.rst
    * - flat_1
      - all levels, flat
      - flat timing on the tree databases (estimated parasitics)
@@ -110,6 +130,17 @@ on their typical-only views and are estimates.
      -
      -
      - flat_1.rst
+   * - flat_2
+     - all levels, flat
+     - flat timing on the final databases (extracted)
+     - -99.3
+     - -5,389.2
+     - -180.0
+     -
+     -
+     -
+     - flat_2.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
-drop of the levels together) are recorded in scripts_1.rst.
+drop of the levels together) are recorded in scripts_1.rst, and on the final
+databases in scripts_2.rst.
