@@ -68,7 +68,7 @@ and 0.31% here against the command's 0.338%.
     u_slot_cache    VDD    0.20    7.13    7.33   1.05%  pass
     IR-HIER FAIL
 
-The slot cache's drop sits at its clock root buffer in the band, where the
-nine SRAMs' 2 mW each (their Liberty gives 0.13 mW) and the root's current
-meet. Each SRAM is counted at 2 mW, as the specification assumes.
+The slot cache's worst drop is at its clock root buffer in the band. Each
+SRAM is counted at 2 mW, as the specification assumes (their Liberty gives
+0.13 mW), so the slot cache draws 20.03 mW here against 3.24 mW of cells.
 
