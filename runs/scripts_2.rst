@@ -70,5 +70,6 @@ and 0.31% here against the command's 0.338%.
 
 The slot cache's worst drop is at its clock root buffer in the band. Each
 SRAM is counted at 2 mW, as the specification assumes (their Liberty gives
-0.13 mW), so the slot cache draws 20.03 mW here against 3.24 mW of cells.
+0.13 mW), so the slot cache draws 20.03 mW here against the 3.24 mW of its
+workload report.
 
