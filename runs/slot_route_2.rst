@@ -253,3 +253,25 @@ flat timing and clock scripts against the top, the scan shift self-test on
 the new database, and the whole chain from a clean checkout (the tree and
 the repair at global route were each run on saved databases of the stage
 before, with the committed scripts).
+
+Sign-off
+--------
+
+A whole run (``signoff run signoff/slot_cache.toml -j 5 --record``) was made
+on this GDS after the record above, and its figures are in
+``runs/signoff.csv``::
+
+    SIGNOFF FAIL slot_cache (not signed off): 19 passed; failed: structure, ir, drc, lvs, electrical, record; open: routing, slack, clocks
+    figures: ... cell_area_um2=2789.6 power_mw=3.2421 setup_slack_ns=-0.071522 hold_slack_ns=-0.10997
+
+Bench, coverage, mutants, gate simulation, equivalence, the RTL comparison,
+crossings, power and the constraint checks passed in both modes. The
+failures follow from the unfinished route and the late routed tree: 6,153
+router markers and 292 LVS shorts, 264 pins over the slew limit, setup
+-71.5 ps and hold -110.0 ps, and port registers up to 161.2 ps from the
+mean. The structure check failed on the unread ``test_mode`` input, which
+the configuration now allows as the lane's does. The drop check failed on a
+feed point that the top's grid put on no slot cache wire; with the feed
+points corrected (``--only ir``, run so_slot_ir) it reads 1.032% on VDD and
+1.018% on VSS against 1%. Each of these stands in ``signoff/pending``.
+
