@@ -314,3 +314,28 @@ Not checked or not met
   the reference register.
 * The flat timing and flat clock scripts and the floorplan figures were not
   run on these databases.
+
+Sign-off
+--------
+
+A whole run (``signoff run signoff/epv_top.toml -j 6 --record``) was made on
+this GDS after the record above, with the partitions' final views (lane
+07:21, slot cache 10:38), and its figures are in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL epv_top (not signed off): 20 passed; failed: structure, macros, drc, lvs, electrical, record; open: routing, slack, clocks, levels
+    figures: ... synth_cells=21308 die_area_um2=50240 cell_area_um2=4658.3 power_mw=38.377 setup_slack_ns=-0.093503 hold_slack_ns=-0.1627
+
+Bench, coverage, mutants (27 of 30, 18 of 20 in control), gate simulation,
+equivalence, the RTL comparison, crossings, power, the drop (1.11% against
+2%, fed over the M9 pins) and the constraint checks passed in both modes.
+Slack misses setup by 93.5 ps at the slot cache's response pins and hold
+by up to 162.7 ps at its fill data pins, since the top was balanced to the
+slot cache's tree view. The unfinished route leaves 2,014 markers, 76 LVS
+shorts (one of them on the page-in steering's gated clock, whose 92 clock
+pins then see 171 ps of slew) and DRC errors in 15 rules, among them 398 of
+M6.W.2 in the band that are not yet traced. The ``macros`` check finds the
+slot cache's final LEF different from the tree view's that the layout was
+made with. The structure check failed on the 26 status bits that the status
+format holds at zero, which the configuration now allows. Each of these
+stands in ``signoff/pending``.
+

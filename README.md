@@ -49,7 +49,7 @@ are estimates.
 | flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup -99.3 ps, hold -180.0 ps, 4,028 checks over 20 ps (final databases, extracted) | flat_2 |
 | clock insertion delay, flat | at most 595 ps | 801.6 ps at the slow corner, at the slot cache's fill buffer; top and lanes 464 to 558 ps; lane alone 253.4 ps, slot cache 263.9 ps mean | flat_2, lane_route_2, slot_route_2 |
 | clock skew, flat | at most 100 ps | 298.9 ps slow, 250.1 ps fast | flat_2 |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.338%, slot cache 1.032%, fed at the top's via landings (sign-off) | lane_route_2, slot_route_2 |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.338% and slot cache 1.032% fed at the top's via landings, top 1.11% (sign-off); sums 0.34% at the lanes and 1.05% at the slot cache (workload power) | lane_route_2, slot_route_2, top_route_2, scripts_2 |
 | SLVT share | at most 35% of cells | 19.4% over the design (lane 24.3%, slot cache 12.0%, top 7.0%) | scripts_2 |
 | outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | top_route_2 |
 | utilization, lane | 52% | 52% of the core synthesized, 57.0% routed | lane_route_2, scripts_2 |
