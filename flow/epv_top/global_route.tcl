@@ -5,42 +5,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# A clock gate's enable is checked against the gate's own clock, which runs ahead of its registers by
-# the gated subtree, and the placer sets a gate by its registers. The page-in steering's second gate
-# stood 107 um from its enable logic, driven by an AOI21x1 (272 ps of slew), and missed by 64 ps after
-# repair, which sizes but does not buffer that net. A gate whose enable driver is over 40 um away gets
-# a BUFx6f beside the driver (+1.9 ps on that path in trial).
-set block [ord::get_db_block]
-set enable_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set buffered 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set enable [$inst findITerm ENA]
-  set net [$enable getNet]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set from [$driver getBBox]
-  set to [$inst getBBox]
-  if {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin]) < [$block micronsToDbu 40.0]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $enable_master [$inst getName]_ena_buf]
-  set output [odb::dbNet_create $block [$inst getName]_ena_buf_out]
-  $enable disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $enable connect $output
-  $buffer setLocation [$from xMin] [$from yMin]
-  $buffer setPlacementStatus PLACED
-  incr buffered
-}
-utl::info FLW 991 "enable: $buffered clock gate enables over 40 um buffered at their drivers"
-detailed_placement
-
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/epv_top/clock_branches.tcl
+source $::env(PROJECT_ROOT)/flow/common/enable_buffers.tcl
 
 # port budgets now count from the built tree's mean arrival, so the SDC is read again before repair
 set ::clock_tree_built 1

@@ -12,6 +12,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+# slew and load limits on the router's wires first (65 pins over the slew limit in slot_route_3)
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -max_passes 2000 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
