@@ -11,7 +11,7 @@ SLOT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 SLOT_TIMED = /usr/bin/time -f '%e s' -a -o $(SLOT_WORK)/times.$(SLOT_VARIANT).txt
 
-.PHONY: slot-synth slot-floorplan slot-place slot-cts slot-route slot-final slot-route-trial slot-views \
+.PHONY: slot-synth slot-floorplan slot-place slot-cts slot-route slot-eco slot-final slot-route-trial slot-views \
 	slot-early slot-picture slot-report
 
 slot-synth:
@@ -52,6 +52,12 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slot_cache/global_route_stage.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt
 	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) slot-eco
+
+# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb
+slot-eco:
+	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -E 'FLW-096[01]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_4_eco.log
 
 slot-final: $(SLOT_RESULTS)/5_route.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) do-finish

@@ -10,7 +10,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_TIMED = /usr/bin/time -f '%e s' -a -o $(TOP_WORK)/times.$(TOP_VARIANT).txt
 
 .PHONY: top-report top-synth top-views top-view-check top-floorplan top-place top-early top-early-synth top-picture \
-	top-cts top-route top-final
+	top-cts top-route top-eco top-final
 
 top-synth:
 	mkdir -p $(TOP_WORK)
@@ -54,6 +54,12 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/epv_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb || { echo "global route wrote no database"; exit 1; }
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) top-eco
+
+# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb
+top-eco:
+	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -E 'FLW-096[01]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) top-route

@@ -7,6 +7,7 @@
 # wire at the gate, whose setup time grows with that slew (89 ps), for -83 ps on the global route of
 # top_route_3. An enable whose driver is over 40 um from its gate gets a chain of BUFx6f repeaters on
 # the straight line between them, the first beside the driver and none more than 40 um from the next.
+# Timing repair would take them out again on the placement's wire estimate, so they are not touched.
 set block [ord::get_db_block]
 set enable_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set enable_step [$block micronsToDbu 40.0]
@@ -38,6 +39,7 @@ foreach inst [$block getInsts] {
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {[$from xMin] + $dx * $index / $count}] [expr {[$from yMin] + $dy * $index / $count}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     set net $output
     incr repeaters
   }

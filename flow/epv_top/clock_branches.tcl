@@ -415,12 +415,14 @@ set trim_ps 15.0
 set spread_ps 40.0
 set raise_ps 30.0
 # A clock gate's enable is checked at the gate's own clock pin, which leads its registers by the gated
-# subtree. Where that check fails at the slow corner and the gate's registers arrive early there, the
-# gate is delayed by the slow corner's shortfall, and may pass the goal at the fast corner by up to
-# enable_fast_ps: the page-in steering's two gates (144 registers each) took their enables from
-# page_in_valid, sat 45 to 57 ps before the mean at the slow corner and on it at the fast one, and
-# missed setup at their enables by 67 and 83 ps on the global route of top_route_3.
+# subtree. Where that check misses by more than 50 ps before repair and the gate's registers arrive
+# early at the slow corner, the gate is delayed by the slow corner's shortfall, and may pass the goal
+# at the fast corner by up to enable_fast_ps. The page-in steering's two gates (144 registers each)
+# took their enables from page_in_valid, sat 45 to 57 ps before the mean at the slow corner and on it
+# at the fast one, and missed setup at their enables by 67 and 83 ps on the global route of
+# top_route_3.
 set enable_fast_ps 30.0
+set enable_slack_ps -50.0
 foreach {round level} {0 gate 1 gate 2 leaf 3 leaf} {
   lassign [group_means $level] mean groups
   set ratio [expr {[dict get $mean fast] / [dict get $mean slow]}]
@@ -438,7 +440,7 @@ foreach {round level} {0 gate 1 gate 2 leaf 3 leaf} {
     set fast_allowance 0.0
     if {$level eq "gate"} {
       set enable [sta::find_pin $gate/ENA]
-      if {$enable ne "NULL" && $enable ne "" && [get_property $enable slack_max] < 0.0} {
+      if {$enable ne "NULL" && $enable ne "" && [get_property $enable slack_max] < $enable_slack_ps} {
         set fast_allowance $enable_fast_ps
       }
     }

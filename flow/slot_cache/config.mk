@@ -56,6 +56,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/slot_cache/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slot_cache/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# the timing ECO on the routed database may use the hold delay cells, as the tree's repair does
+export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/global_route.tcl
