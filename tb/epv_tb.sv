@@ -220,6 +220,7 @@ module epv_tb;
   longint last_write_cycle = -1;
   logic [28:0] write_start_log [$];
   int     fills_seen = 0;
+  int     statuses_taken = 0;
   bit     stable_valid = 0;
   logic   previous_status_valid = 0;
   logic   previous_status_ready = 0;
@@ -752,6 +753,7 @@ module epv_tb;
     logic [15:0] id;
     int serial;
     int slot;
+    statuses_taken++;
     code = int'(data[3:0]);
     lane = int'(data[7:4]);
     id = data[31:16];
@@ -1531,6 +1533,15 @@ module epv_tb;
     end
   endtask
 
+  // status_ready high until a given number of statuses have been taken, then low again
+  task automatic release_statuses(int count);
+    int target;
+    target = statuses_taken + count;
+    status_ready_percent = 100;
+    wait (statuses_taken >= target);
+    status_ready_percent = 0;
+  endtask
+
   task automatic expect_code(int serial, int code);
     if (cmds[slot_of(serial)].predicted != code) begin
       fail($sformatf("bench expected %s for %s, its model predicted %s", code_name(code), describe(serial),
@@ -1740,6 +1751,7 @@ module epv_tb;
     logic [31:0] page_f;
     logic [31:0] page_g;
     logic [31:0] page_h;
+    logic [31:0] page_i;
     int a;
     int b;
     int b2;
@@ -1759,6 +1771,7 @@ module epv_tb;
     page_f = page(22'h05678, 16, 5);
     page_g = page(22'h06789, 17, 6);
     page_h = page(22'h0789a, 18, 7);
+    page_i = page(22'h089ab, 19, 4);
     bring_up(4'b0001, 0);
 
     // order of checks before any nonce is loaded
@@ -1953,6 +1966,19 @@ module epv_tb;
     foreach (list[i]) begin
       expect_code(list[i], DONE);
     end
+
+    // a second command for a page whose line is still being fetched for the first; once the first has finished,
+    // nothing of the second's lock is left
+    preload(page_i, random_version());
+    a = reload(page_i, 1);
+    b = evict(page_i, 2);
+    wait_final(a);
+    wait_final(b);
+    expect_code(a, DONE);
+    expect_code(b, SLOT_LOCKED);
+    x = reload(page_i, 0);
+    wait_final(x);
+    expect_code(x, NO_VERSION);
     void'(flush());
     wait_idle();
   endtask
@@ -2167,6 +2193,8 @@ module epv_tb;
     bit found;
     int x;
     int quick;
+    int dispatched;
+    int follower;
     quick = 0;
     bring_up(4'hF, 1);
 
@@ -2196,6 +2224,27 @@ module epv_tb;
       end
     end
     rotation_wanted = 0;
+    wait_idle();
+
+    // a STARTED arrives while a final status waits for status_ready, and the command accepted into the entry that
+    // the final status frees is still outstanding when the STARTED is taken
+    status_ready_percent = 0;
+    x = make_command(OP_EVICT, 0, pool[0]);
+    cmds[slot_of(x)].bits[12] = 1;
+    issue(x);
+    dispatched = next_for(pool[1], 1);
+    wait_cycles(40);
+    release_statuses(1);
+    if (!cmds[slot_of(x)].finished || cmds[slot_of(dispatched)].started) begin
+      fail("bench: the malformed command's status was not the one waiting ahead of the STARTED");
+    end
+    follower = next_for(pool[2], 2);
+    while (!cmds[slot_of(follower)].accepted) begin
+      @(posedge clk);
+    end
+    wait_cycles(10);
+    status_ready_percent = 100;
+    void'(next_for(pool[3], 3));
     wait_idle();
 
     status_ready_percent = 60;
@@ -3029,7 +3078,8 @@ module epv_tb;
   endtask
 
   // lines that memory returns while a burst of lookups keeps the slot cache from installing the line before them:
-  // each must wait for the slot cache's fill credit and be installed whole
+  // each must wait for the slot cache's fill credit and be installed whole, and a beat of no read that follows each
+  // line's last beat must be dropped without touching the line
   task automatic test_fills();
     int first;
     int list [$];
@@ -3040,6 +3090,7 @@ module epv_tb;
     wait_tag_clear();
     u_memory.latency_min = 1;
     u_memory.latency_max = 2;
+    u_memory.stray_after_line = 1;
     for (int round = 0; round < 6; round++) begin
       tag = 22'h02400 + round;
 
@@ -3123,6 +3174,7 @@ module epv_tb;
         fail($sformatf("round %0d: %0d lines filled for 16 misses", round, fills_seen - seen));
       end
     end
+    u_memory.stray_after_line = 0;
     u_memory.latency_min = 3;
     u_memory.latency_max = 20;
   endtask

@@ -37,6 +37,7 @@ module slot_line_memory (
   bit  fill_stopped = 0;
   int  epoch = 0;
   bit  fresh_after_reset = 0;
+  bit  stray_after_line = 0;
   bit  trace = 0;
 
   // observations, read by the testbench
@@ -66,6 +67,7 @@ module slot_line_memory (
   logic [28:0]  last_fill_addr = '0;
   bit           fill_taken = 0;
   bit           request_taken = 0;
+  bit           stray_due = 0;
 
   initial begin
     req_ready = 0;
@@ -151,6 +153,7 @@ module slot_line_memory (
     fill_index = -1;
     fill_taken = 0;
     stop_fill_after_beat = -1;
+    stray_due = 0;
   endfunction
 
   function automatic void discard_burst(string reason);
@@ -301,6 +304,7 @@ module slot_line_memory (
       reads[fill_index].next_beat++;
       if (reads[fill_index].next_beat == 4) begin
         reads.delete(fill_index);
+        stray_due = stray_after_line;
       end
     end
   end
@@ -312,6 +316,12 @@ module slot_line_memory (
     if (fill_taken) begin
       fill_valid = 0;
       fill_taken = 0;
+    end
+
+    // a beat of no read, straight after the last beat of a line
+    if (!fill_valid && stray_due) begin
+      stray_due = 0;
+      present_stray(29'($urandom), 2'(1 + $urandom_range(1)), {$urandom, $urandom, $urandom, $urandom});
     end
     if (!fill_valid && !fill_stopped && $urandom_range(99) >= fill_gap_percent) begin
       fill_index = choose_fill();
