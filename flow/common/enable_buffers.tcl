@@ -1,16 +1,42 @@
 # repeaters on the far enables of clock gates
 #
 # A clock gate's enable is checked against the gate's own clock, which runs ahead of its registers by
-# the gated subtree, and the placer sets a gate by its registers. The page-in steering's second gate
-# stood 107 um from its enable logic, driven by an AOI21x1 (272 ps of slew); repair sized that driver
-# but did not buffer the net, and one BUFx6f beside the driver still left 180 ps of slew and 59 ps of
-# wire at the gate, whose setup time grows with that slew (89 ps), for -83 ps on the global route of
-# top_route_3. An enable whose driver is over 40 um from its gate gets a chain of BUFx6f repeaters on
-# the straight line between them, the first beside the driver and none more than 40 um from the next.
-# Timing repair would take them out again on the placement's wire estimate, so they are not touched.
+# the gated subtree, and the tree builder moves each gate to the centre of its registers. The page-in
+# steering's second gate then stood 163 um from its enable logic. Driven by one BUFx10 beside the
+# logic, the enable reached the gate with 180 ps of slew and 59 ps of wire, and the gate's setup time
+# grew with that slew to 88 ps (-36 ps at the top's global route). Five BUFx6f repeaters, one every
+# 40 um, gave 26 ps of slew but cost 140 ps in their own delays (-74 ps). An enable whose logic is over
+# 40 um from its gate now gets a BUFx12f beside the logic and one more for each 90 um beyond, evenly
+# spaced on the straight line to the gate. Timing repair would take them out again on the placement's
+# wire estimate, so they are not touched. Any earlier chain is taken out first, so that the rule can
+# be applied again once the gates have moved.
 set block [ord::get_db_block]
-set enable_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set enable_step [$block micronsToDbu 40.0]
+set enable_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set enable_reach [$block micronsToDbu 40.0]
+set enable_step [$block micronsToDbu 90.0]
+
+set chains {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ena_buf[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend chains $inst
+  }
+}
+set removed 0
+foreach inst $chains {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+
 set buffered 0
 set repeaters 0
 foreach inst [$block getInsts] {
@@ -27,10 +53,10 @@ foreach inst [$block getInsts] {
   set dx [expr {[$to xMin] - [$from xMin]}]
   set dy [expr {[$to yMin] - [$from yMin]}]
   set distance [expr {abs($dx) + abs($dy)}]
-  if {$distance < $enable_step} {
+  if {$distance < $enable_reach} {
     continue
   }
-  set count [expr {int(ceil(double($distance) / $enable_step))}]
+  set count [expr {max(1, int(ceil(double($distance) / $enable_step)))}]
   $enable disconnect
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $enable_master [$inst getName]_ena_buf$index]
@@ -46,5 +72,5 @@ foreach inst [$block getInsts] {
   $enable connect $net
   incr buffered
 }
-utl::info FLW 991 "enable: $buffered clock gate enables over 40 um given $repeaters repeaters"
+utl::info FLW 991 "enable: $removed earlier repeaters taken out, $buffered clock gate enables over 40 um given $repeaters repeaters"
 detailed_placement
