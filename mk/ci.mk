@@ -1,5 +1,5 @@
-# landing checks in four groups that run side by side on 15 cores: the lane's placement on 4 threads,
-# the top's mutants on 6 jobs, the partitions' mutants on 4, and the rest
+# landing checks in five groups that run side by side on 15 cores: the lane's placement on 4 threads,
+# the top's mutants on 6 jobs, each partition's mutants on 4, and the rest
 CI_SIGNOFF = $(BUILD)/signoff_ci
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_JOBS_TOP ?= 6
@@ -8,7 +8,7 @@ CI_JOBS ?= 4
 .PHONY: ci ci-signoff-lane ci-signoff-slot ci-signoff-top ci-lane-early ci-slot-early ci-top-early
 
 ci:
-	scripts/ci_steps.sh "ci-lane-place ci-lane-early" "ci-signoff-top" "ci-signoff-lane ci-signoff-slot" \
+	scripts/ci_steps.sh "ci-lane-place ci-lane-early" "ci-signoff-top" "ci-signoff-lane" "ci-signoff-slot" \
 		"model-test check-floorplan-selftest pin-table-selftest slot-unit bench four-state four-state-selftest flat-selftest ci-slot-early ci-top-early"
 
 ci-signoff-top:
