@@ -154,8 +154,8 @@ open stand in the sign-off pending list with their figures.
    * - R21
      - In the slot cache with a logic band between two SRAM rows, the north row's read and write data (512 nets) must cross the south row, where M2 and M4 are blocked. Of 2,481 global-route overflows, 973 lie in tiles with no horizontal capacity, which no route on M1 to M5 can build.
      - serious
-     - Fixed in the floorplan, open in detailed routing. The line ports carry beats (R28) and the slots stand by beat half, even slots on the west channel and odd slots on the east, with the tag SRAM at the band's east end, so no net crosses an SRAM sideways. Global route has no overflow at placement (418 before, slot_arrange_3) or after the tree (895 before, slot_route_3). Detailed routing left 21 markers after eleven passes (6,153 after three before), all shorts at the SRAMs' M4 pin edges, where the SRAM has a pin on every track.
-     - slot_arrange_3, slot_route_3
+     - Fixed. The line ports carry beats (R28) and the slots stand by beat half, even slots on the west channel and odd slots on the east, with the tag SRAM at the band's east end, so no net crosses an SRAM sideways. Global route has no overflow at placement (418 before, slot_arrange_3) or after the tree (895 before, slot_route_3). Detailed routing left 21 markers in slot_route_3, all where a net came down from M5 over an SRAM just inside its pin edge and ran on M4 through the SRAM's supply stripe; with M5 obstructed along each pin edge, it ends with none after seven passes (slot_route_4).
+     - slot_arrange_3, slot_route_3, slot_route_4
    * - R22
      - With the 135 um slot cache the die kept its height, and the strip under the slot cache fell from 23.4 to 12.3 um: 981 um² of rows for the serializer's 1,169 um² of cells.
      - serious
@@ -174,7 +174,7 @@ open stand in the sign-off pending list with their figures.
    * - R25
      - Even balanced to views with trees, the lane trunk (272 ps) and the slot cache's tree (360 ps mean, 107 ps spread behind one pin) put the latest register at 587 to 599 ps before the 5% derate.
      - serious
-     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. Open: the top's own spread (411.7 to 587.7 ps at the tree, top_route_3) from the page-in steering's two gates, and flat figures on routed databases.
+     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. The fill line's gates, whose registers stood on both sides of an SRAM column, are now cloned one a side, and the routed tree gives 215.5 ps mean and 200.3 to 245.5 ps (slot_route_4). Open: the top's own spread, 439.2 to 593.1 ps on the routed top's extraction (top_route_4), and flat figures on routed databases.
      - flat clock script at both corners
    * - R26
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.

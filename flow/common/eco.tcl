@@ -61,8 +61,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(ECO_FREE_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
 }
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 2000
+# a second round may ask for margins against the new route's changes (ECO_SETUP_MARGIN in ps,
+# ECO_SLEW_MARGIN in percent)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -max_passes 2000
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 
 # only the new and resized cells move

@@ -39,6 +39,7 @@ foreach inst $chains {
 
 set buffered 0
 set repeaters 0
+set kept {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -65,12 +66,17 @@ foreach inst [$block getInsts] {
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {[$from xMin] + $dx * $index / $count}] [expr {[$from yMin] + $dy * $index / $count}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend kept $buffer
     set net $output
     incr repeaters
   }
   $enable connect $net
   incr buffered
+}
+# supplies first: a cell that is not touched cannot be connected
+global_connect
+foreach buffer $kept {
+  $buffer setDoNotTouch 1
 }
 utl::info FLW 991 "enable: $removed earlier repeaters taken out, $buffered clock gate enables over 40 um given $repeaters repeaters"
 detailed_placement
