@@ -52,11 +52,10 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slot_cache/global_route_stage.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt
 	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(MAKE) slot-eco
-	$(MAKE) slot-eco ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
 
-# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb; the
-# route runs two, the second with margins against the first's new route (slot_route_4)
+# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb. Its
+# route passed the router's own check but failed the sign-off command's rule checks by the thousand
+# (slot_route_4), so the route step does not call it.
 slot-eco:
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		$(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))

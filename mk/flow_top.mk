@@ -55,8 +55,8 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	@test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb || { echo "global route wrote no database"; exit 1; }
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb; its
-# detailed route is a whole one (about two hours at the top), so the top's route does not call it
+# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb. Its
+# route failed the sign-off command's rule checks in slot_route_4, so the top's route does not call it.
 top-eco:
 	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep -E 'FLW-096[01]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
