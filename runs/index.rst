@@ -190,6 +190,26 @@ on their typical-only views and are estimates.
      - 11,068 router markers after one pass
      - 3,381 synthesized
      - top_route_3.rst
+   * - slot_route_4
+     - ``slot_cache``
+     - GDS after seven detailed-route passes; ECO tried and taken out
+     - -25.1 (flow's extraction)
+     - -377 (flow's extraction)
+     - +4.1 (flow's extraction, fast)
+     - 0 (global route)
+     - 0 router markers
+     - see record
+     - slot_route_4.rst
+   * - top_route_4
+     - ``epv_top``
+     - GDS after seven detailed-route passes; ECO tried and taken out
+     - -22.3 (flow's extraction)
+     - -43 (flow's extraction)
+     - -15.0 (flow's extraction, fast, 361 endpoints)
+     - 0 (global route)
+     - 0 router markers
+     - see record
+     - top_route_4.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, and on the final

@@ -117,14 +117,26 @@ result found what the router had not:
      - 3 and 1
      - none
 
-The ECO's database is also a third larger (48.7 against 36.2 MB). Its
-detailed route runs in the same session as the incremental global route,
-where the flow's runs in a session of its own; which of the session's state
-the router takes differently was not found. The final database is therefore
+The ECO's wires carry none of the router's patch rectangles (0 against
+4,553 in the first 3,000 nets of the flow's route), which accounts for the
+minimum-area misses, and its database is a third larger (48.7 against
+36.2 MB). Its detailed route runs in the same session as the incremental
+global route, where the flow's runs in a session of its own; why the
+patches are missing was not found in this round. The final database is therefore
 the flow's route without the ECO, and ``slot-eco`` stays outside the route
 step.
 
-Not checked here
-----------------
+Sign-off
+--------
 
-SIGNOFF_PLACEHOLDER
+The whole sign-off run on the final database (``make signoff-slot`` with
+``--record``) had not finished at this landing. What it had reported:
+placement, grid, size, structure, design, equivalence and crossings pass;
+LVS traces clean (the two shorts of slot_route_3 are gone); the routing
+check's tile 17 found five markers that the router had not reported (one
+M2 corner spacing, four M4 end-of-line rules near 69.2 123.0 um).
+
+On the same final databases the project's scripts give (``make
+flat-timing clock-flat scan-shift floorplan-figures slvt-share``): scan
+shift, SLVT share (11.6% here) and the floorplan figures pass; flat timing
+and the flat clock fail on the top's figures (top_route_4).

@@ -9,21 +9,24 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top routed (top_route_2): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_2.png)
+![epv_top routed (top_route_4): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_4.png)
 
 The design is not signed off. The cipher lane passes: SIGNOFF PASS with
 setup +48.9 ps at the slow corner and hold +7.0 ps at the fast corner
-(lane_route_2). The slot cache now routes: its line ports carry 128-bit
-beats and its SRAMs stand by the half of a beat that they hold, so global
-route has no overflow and detailed routing leaves 21 markers, all at the
-SRAMs' densely pinned M4 edges (slot_route_3). Its timing misses by tens of
-picoseconds and its whole sign-off run is recorded in slot_route_3. The top
-was rebuilt on the new boundary to global route with no overflow and two
-setup misses at the page-in steering's clock gates (top_route_3); its
-detailed route did not finish in this round, so its last whole sign-off run
-is still top_route_2 on the earlier RTL. Every known miss stands in
-`signoff/pending` with its figure and cause, and the design review's rows
-R21 to R36 give the open faults. The DIGIT_WIDTH of the lane is 16.
+(lane_route_2). The slot cache and the top now both route with no router
+marker and trace clean in the sign-off command's LVS (slot_route_4,
+top_route_4). The slot cache's clock gates whose registers stood on both
+sides of an SRAM column are cloned one a side, which took its latest
+register from 82 to 30 ps after the mean and met hold. Each level still
+misses timing by tens of picoseconds: the slot cache's setup by 25 ps on one
+group of paths, the top's setup by 22.5 ps at the page-in steering's clock
+gates and its hold by 15 ps at the fast corner on 362 endpoints across the
+partitions' edges. A timing ECO on the routed database met both (slot cache
+setup +0.9 ps, top hold +2.5 ps), but its re-route left thousands of rule
+violations that the router had not reported, so it was taken out again.
+Every known miss stands in `signoff/pending` with its figure and cause, and
+the design review's rows R21 to R36 give the open faults. The DIGIT_WIDTH
+of the lane is 16.
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
@@ -50,23 +53,23 @@ are estimates.
 | uncontended slot hit | at most 8 cycles | 8 (RTL) | bench `workload`, 6a9739f |
 | setup, slow corner, `cipher_lane` | not negative | +48.9 ps, extracted, sign-off | lane_route_2, 012803f |
 | hold, fast corner, `cipher_lane` | not negative | +7.0 ps, extracted, sign-off | lane_route_2, 012803f |
-| setup and hold, `slot_cache` | not negative | setup -27.1 ps (slow), hold -50.2 ps (fast), extracted, sign-off | slot_route_3, 68954c7 |
-| setup and hold, `epv_top` | not negative | setup -91.9 ps and hold +9.7 ps on the global router's parasitics, two endpoints at the page-in steering's gates (new RTL); setup -93.5 ps and hold -162.7 ps fast at sign-off on the earlier RTL | top_route_3, 6a9739f; top_route_2, 012803f |
-| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup -99.3 ps, hold -180.0 ps, 4,028 checks over 20 ps (final databases, extracted) | flat_2 |
-| clock insertion delay, flat | at most 595 ps | 587.7 ps slow, 389.6 ps fast at the top's tree on placement parasitics (estimate); 801.6 ps on the earlier final databases; slot cache alone 226.5 ps mean, latest register 308.8 ps (flow's extraction) | top_route_3, slot_route_3, flat_2 |
-| clock skew, flat | at most 100 ps | 176.1 ps slow, 125.7 ps fast at the top's tree (estimate), set by the page-in steering's two gates; 298.9 ps and 250.1 ps on the earlier final databases | top_route_3, flat_2 |
+| setup and hold, `slot_cache` | not negative | setup -25.1 ps (slow, one group of paths from `st4_slot` to `lock_state`), hold +4.1 ps (fast), flow's extraction | slot_route_4, 6a9739f |
+| setup and hold, `epv_top` | not negative | setup -22.5 ps (slow, the page-in steering's two clock gates, 4 endpoints), hold -15.0 ps (fast, 362 endpoints) and -4.4 ps (typical), removal -27.3 ps in shift mode, extracted, sign-off | top_route_4, 6a9739f |
+| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup -25.1 ps, hold -17.7 ps (fast), 764 to 771 checks over 20 ps at each corner (final databases, extracted) | top_route_4 |
+| clock insertion delay, flat | at most 595 ps | 632.4 ps slow (the page-out arbiter's output register), 425.9 ps fast; slot cache alone 215.5 ps mean, latest register 246.0 ps (flow's extraction) | top_route_4, slot_route_4 |
+| clock skew, flat | at most 100 ps | 163.5 ps slow, 123.5 ps fast | top_route_4 |
 | static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.338% and slot cache 0.33% VDD and 0.40% VSS fed at the top's via landings, top 1.11% (sign-off); sums 0.34% at the lanes and 1.05% at the slot cache (workload power, earlier databases) | lane_route_2, slot_route_3, top_route_2, scripts_2 |
-| SLVT share | at most 35% of cells | 19.4% over the design (lane 24.3%, slot cache 12.0%, top 7.0%) | scripts_2 |
+| SLVT share | at most 35% of cells | 19.5% over the design (lane 24.3%, slot cache 11.6%, top 7.6%) | top_route_4 |
 | outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | top_route_2 |
 | utilization, lane | 52% | 52% of the core synthesized, 57.0% routed | lane_route_2, scripts_2 |
-| utilization, slot cache | 52% | 43.8% synthesized with the expected hold buffers (sized by its macros, design review R35) | slot_route_3 |
-| plain channels | at most 12 um | 10.002 um between lanes; 11.922 um to the slot cache in the floorplan (12.066 um on the earlier final databases) | top_pdn_3, scripts_2 |
+| utilization, slot cache | 52% | 43.8% synthesized with the expected hold buffers (sized by its macros, design review R35), 55.7% routed | slot_route_3, slot_route_4 |
+| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (final databases) | top_route_4 |
 | cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,605, 13,468, 20,936 | lane_place_1, slot_place_1, top_place_1 |
 | line and branch coverage | 90% each | passed at every level | sign-off `coverage` in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15 (0c57584), `epv_top` 26 and 18, `slot_cache` 25 and 18 (one short of the bar, listed in `signoff/pending`) | sign-off `mutants`, slot_route_3 and CI, cae8f54 |
-| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, 18,574 flops, every chain shifts clean on the earlier final netlists; the slot cache's two chains are now ordered by clock gate group and not yet shifted on a routed netlist | scripts_2 |
+| mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 | sign-off `mutants`, CI trial on 542aab0 |
+| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_4 |
 | control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state` in CI |
-| routing, DRC, LVS | clean | lane clean; slot cache 21 router markers at the SRAMs' pin edges and 2 LVS shorts; top not routed on the new RTL (2,014 router markers and 76 LVS shorts on the earlier RTL) | lane_route_2, slot_route_3, top_route_2 |
+| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers and LVS clean; DRC in the sign-off records | lane_route_2, slot_route_4, top_route_4 |
 
 ## Build and test
 
@@ -74,15 +77,17 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs, in four groups side by side, the reference model's tests, the
+It runs, in five groups side by side, the reference model's tests, the
 sign-off command's lock, design, bench, coverage and mutant checks at every
 level, the cipher lane's flow through global placement with its checks, the
 early sign-off of each level, every run of the top-level bench with the
 reset and lock-release runs, the slot cache's unit benches, the four-state
 reset simulation, and the self-tests of the floorplan, pin table,
 four-state and flat-timing scripts. On a clean clone it took 58 minutes
-on 15 cores, above the 20 minutes aimed at: the three sign-off groups and
-the bench's own build compile the top-level bench side by side.
+on 15 cores with four groups; each partition's sign-off group now runs on
+its own, and a trial on a loaded machine with fewer jobs passed 15 of 15 in
+about 64 minutes. That is above the 20 minutes aimed at: the sign-off
+groups and the bench's own build compile the top-level bench side by side.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, writes the
 partitions' views for the top, and then runs the whole sign-off command at
@@ -98,6 +103,7 @@ each level and the project's own scripts. It takes hours.
 | `make four-state` | four-state reset simulation of the whole RTL in Icarus |
 | `make model` | the Murphi protocol models with rumur (outside CI) |
 | `make lane-final`, `make slot-final`, `make top-final` | each level to GDS (`-place`, `-cts`, `-route` stop earlier) |
+| `make slot-eco`, `make top-eco` | one timing ECO round on a routed database (repair, incremental global route, detailed route again); not part of the route step, since its re-route failed the sign-off command's rule checks (slot_route_4) |
 | `make lane-views`, `make slot-views` | a partition's LEF and Liberty for the top, one corner a session |
 | `make lane-early`, `make slot-early`, `make top-early` | `signoff run --early` on the placed level |
 | `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
