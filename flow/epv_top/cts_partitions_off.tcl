@@ -13,3 +13,5 @@ foreach inst [$block getInsts] {
   $pin connect [odb::dbNet_create $block [$inst getName]_clk]
   utl::info FLW 980 "clock: [$inst getName]/clk held off the tree"
 }
+
+source $::env(PROJECT_ROOT)/flow/epv_top/split_gates.tcl

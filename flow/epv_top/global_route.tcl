@@ -20,7 +20,10 @@ report_tns -digits 1
 # thousands of buffers; after the tree it now takes a few hundred.
 set_dont_use $::env(DONT_USE_CELLS)
 # the repair runs outside an incremental route (inside one, or after one, it stops at EST-0104), as in
-# the stock step
+# the stock step. Slew and load limits come first: without this step the scan enable's nets kept the
+# placement's buffering, and 278 pins (gate and serializer SE pins, up to 510 ps) broke the slew
+# limit on the routed top (top_route_4).
+repair_design -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 1600
 global_route -start_incremental
