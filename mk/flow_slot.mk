@@ -53,13 +53,13 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 		RUN_LOG_NAME_STEM=5_1_grt
 	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb. Its
-# route passed the router's own check but failed the sign-off command's rule checks by the thousand
-# (slot_route_4), so the route step does not call it.
+# one timing ECO round on the routed database: the repair session (flow/common/eco.tcl) saves a new
+# global route, and the stock detailed-route, fill and route steps replace 5_route.odb
 slot-eco:
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		$(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
-	@grep -E 'FLW-096[01]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_4_eco.log
+	@grep -E 'FLW-096[0-2]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_4_eco.log
+	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 slot-final: $(SLOT_RESULTS)/5_route.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) do-finish

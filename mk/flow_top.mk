@@ -55,11 +55,13 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	@test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb || { echo "global route wrote no database"; exit 1; }
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# one timing ECO round on the routed database (flow/common/eco.tcl), which replaces 5_route.odb. Its
-# route failed the sign-off command's rule checks in slot_route_4, so the top's route does not call it.
+# one timing ECO round on the routed database: the repair session (flow/common/eco.tcl) saves a new
+# global route, and the stock detailed-route, fill and route steps replace 5_route.odb
 top-eco:
-	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@grep -E 'FLW-096[01]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
+	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		$(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+	@grep -E 'FLW-09(6[0-2]|72)' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
+	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) top-route

@@ -1,13 +1,16 @@
 include = "signoff/epv_top.limits.toml"
 design = "design.json"
 
+# the flow variants whose layouts are judged (make's TOP_VARIANT and SLOT_VARIANT); synthesis is shared
 [vars]
 views = "build/top_flow/views"
+variant = "base"
+slot_variant = "base"
 
 [files]
 synth = "build/top_flow/results/asap7/epv_top/base/1_2_yosys.v"
-odb = "build/top_flow/results/asap7/epv_top/base/6_final.odb"
-gds = "build/top_flow/results/asap7/epv_top/base/6_final.gds"
+odb = "build/top_flow/results/asap7/epv_top/$variant/6_final.odb"
+gds = "build/top_flow/results/asap7/epv_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +30,7 @@ lib = { slow = "$views/cipher_lane_slow.lib", typical = "$views/cipher_lane_typ.
 [[macro]]
 name = "slot_cache"
 lef = "$views/slot_cache.lef"
-gds = "build/slot_flow/results/asap7/slot_cache/base/6_final.gds"
+gds = "build/slot_flow/results/asap7/slot_cache/$slot_variant/6_final.gds"
 lib = { slow = "$views/slot_cache_slow.lib", typical = "$views/slot_cache_typ.lib", fast = "$views/slot_cache_fast.lib" }
 
 [[macro]]

@@ -1,10 +1,14 @@
 include = "signoff/slot_cache.limits.toml"
 design = "designs/slot_cache.json"
 
+# the flow variant whose layout is judged (make's SLOT_VARIANT); synthesis is shared
+[vars]
+variant = "base"
+
 [files]
 synth = "build/slot_flow/results/asap7/slot_cache/base/1_2_yosys.v"
-odb = "build/slot_flow/results/asap7/slot_cache/base/6_final.odb"
-gds = "build/slot_flow/results/asap7/slot_cache/base/6_final.gds"
+odb = "build/slot_flow/results/asap7/slot_cache/$variant/6_final.odb"
+gds = "build/slot_flow/results/asap7/slot_cache/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

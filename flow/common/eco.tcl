@@ -1,10 +1,15 @@
-# timing ECO on the routed database
+# timing ECO on the routed database, the first of two sessions
 #
 # One round: extracted parasitics, repair of slew, setup and hold, legalisation of the new and resized
-# cells only, an incremental global route, and the detailed route again. The round's input is kept as
-# 5_route_eco_in.odb and its result replaces 5_route.odb, so that a second round starts from the first.
+# cells only, and an incremental global route. Every signal wire is then taken out and the database is
+# saved as the global route's (5_1_grt.odb), so that the stock detailed-route, fill and route steps run
+# again in sessions of their own. Run in the same session as the repair, the detailed router's wires
+# came out without their patches (0 patch shapes against 4,553 in the stock step) and the sign-off
+# command's rule checks failed by the thousand (slot_route_4). The round's input is kept as
+# 5_route_eco_in.odb, and the global route that it replaces as 5_1_grt_eco_in.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_eco_in.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_eco_in.odb
 load_design 5_route_eco_in.odb 5_route.sdc
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -53,6 +58,11 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     dict set pins_before [$net getName] [net_pins $net]
   }
+}
+
+# a level's own edits that the repair below cannot see (ECO_EDITS_TCL)
+if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
+  source $::env(ECO_EDITS_TCL)
 }
 
 remove_fillers
@@ -112,6 +122,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "eco: $added cells added, $resized resized, $touched nets with new pins"
 
 global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+summary "after repair, on the global route"
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -121,15 +133,5 @@ foreach net [$block getNets] {
 }
 utl::info FLW 962 "eco: $destroyed wires taken out for the detailed route"
 
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-
-extract 5_route_eco
-summary after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

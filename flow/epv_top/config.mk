@@ -71,6 +71,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tc
 # in time for fill and GDS; what is left is reported.
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/epv_top/final_rc.tcl
+# the timing ECO on the routed database (make top-eco) may use the hold delay cells, and makes the
+# top's own edits first
+export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
+# margins against the change that the detailed route makes to the repaired paths: with none, the slot
+# cache's -25.1 ps of setup came back at -6.1 ps after its route (eco5)
+export ECO_SETUP_MARGIN ?= 10
+export ECO_SLEW_MARGIN ?= 10
+export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
 
 # GDS, merged with the partitions' own
 PARTITION_GDS = $(PROJECT_ROOT)/build/lane_flow/results/asap7/cipher_lane/base/6_final.gds \

@@ -58,6 +58,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slot_cache/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # the timing ECO on the routed database may use the hold delay cells, as the tree's repair does
 export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
+# margins against the change that the detailed route makes to the repaired paths: with none, the slot
+# cache's -25.1 ps of setup came back at -6.1 ps after its route (eco5)
+export ECO_SETUP_MARGIN ?= 10
+export ECO_SLEW_MARGIN ?= 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/global_route.tcl
