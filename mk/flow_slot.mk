@@ -52,6 +52,7 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slot_cache/global_route_stage.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt
 	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) slot-eco
 
 # one timing ECO round on the routed database: the repair session (flow/common/eco.tcl) saves a new
 # global route, and the stock detailed-route, fill and route steps replace 5_route.odb

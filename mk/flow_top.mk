@@ -39,7 +39,8 @@ top-floorplan: top-synth top-view-check
 top-place: top-floorplan
 	$(TOP_TIMED) $(TOP_ORFS) place
 
-# each stage restarts from the saved database of the one before, which is built if missing
+# each stage restarts from the saved database of the one before, which is built only if missing (a
+# database's date does not rebuild the chain: an ECO variant holds only its routed database)
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) top-place
 
@@ -47,13 +48,14 @@ top-cts: $(TOP_RESULTS)/3_place.odb
 	$(TOP_TIMED) $(TOP_ORFS) do-cts
 	@grep -E 'FLW-098[2-5]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/4_1_cts.log
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/4_cts.odb:
 	$(MAKE) top-cts
 
 top-route: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/epv_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb || { echo "global route wrote no database"; exit 1; }
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) top-eco
 
 # one timing ECO round on the routed database: the repair session (flow/common/eco.tcl) saves a new
 # global route, and the stock detailed-route, fill and route steps replace 5_route.odb
@@ -63,7 +65,7 @@ top-eco:
 	@grep -E 'FLW-09(6[0-2]|72)' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb:
 	$(MAKE) top-route
 
 top-final: $(TOP_RESULTS)/5_route.odb
