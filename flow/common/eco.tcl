@@ -68,16 +68,21 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(ECO_FREE_CELLS)]} {
-  unset_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
-}
 # a second round may ask for margins against the new route's changes (ECO_SETUP_MARGIN in ps,
 # ECO_SLEW_MARGIN in percent)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 2000
+# The hold delay cells are freed for the hold repair alone: freed for the whole round, slew repair
+# took HB1xp67 as a long-wire repeater (388 ps of slew, -243 ps of setup on the top, eco1).
+if {[info exists ::env(ECO_FREE_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+if {[info exists ::env(ECO_FREE_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
+}
 
 # only the new and resized cells move
 set locked {}
