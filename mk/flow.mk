@@ -70,6 +70,7 @@ lane-route: $(LANE_RESULTS)/4_cts.odb
 lane-final: $(LANE_RESULTS)/5_route.odb
 	$(LANE_TIMED) $(LANE_ORFS) do-finish
 	$(LANE_TIMED) $(LANE_ORFS) do-gds
+	$(call gds_stubs,$(LANE_RESULTS))
 	$(MAKE) lane-report LANE_STAGE=6_final
 
 # slack, insertion and skew at both corners from one stage's database

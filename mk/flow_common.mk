@@ -1,5 +1,14 @@
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
+# The streamed GDS gets the wire ends that the DEF reader drops at zero-extension stubs
+# (flow/common/gds_stubs.py); the stream as written is kept as 6_final_streamed.gds.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+define gds_stubs
+	mv -f $(1)/6_final.gds $(1)/6_final_streamed.gds
+	$(KLAYOUT_PYTHON) flow/common/gds_stubs.py $(1)/6_final.def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(1)/6_final_streamed.gds $(1)/6_final.gds
+endef
+
 # partition views for the top, one openroad session a corner, so that no view takes another corner's
 # delays
 TOP_WORK = $(abspath $(BUILD))/top_flow

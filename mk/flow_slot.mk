@@ -68,6 +68,7 @@ slot-eco:
 slot-final: $(SLOT_RESULTS)/5_route.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) do-finish
 	$(SLOT_TIMED) $(SLOT_ORFS) do-gds
+	$(call gds_stubs,$(SLOT_RESULTS))
 	$(MAKE) slot-report SLOT_STAGE=6_final
 
 # global route of a placed database without repair, for floorplan trials

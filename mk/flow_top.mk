@@ -73,6 +73,7 @@ $(TOP_RESULTS)/5_route.odb:
 
 top-final: $(TOP_RESULTS)/5_route.odb
 	$(TOP_TIMED) $(TOP_ORFS) do-finish do-gds
+	$(call gds_stubs,$(TOP_RESULTS))
 
 top-early:
 	signoff run signoff/epv_top.toml --early $(TOP_RESULTS)/3_place.odb

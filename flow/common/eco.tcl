@@ -72,7 +72,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ECO_SLEW_MARGIN in percent)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+# Pins that the functional SDC holds by case analysis carry constants, and the slew repair leaves their
+# nets alone; the top's test_mode pin drives its eight loads across the die with no repeater (395 ps of
+# slew, top_route_5). The case analysis on the pins named in ECO_SLEW_PORTS is lifted for the slew repair
+# and set low again after it.
+set lifted {}
+if {[env_var_exists_and_non_empty ECO_SLEW_PORTS]} {
+  foreach port $::env(ECO_SLEW_PORTS) {
+    unset_case_analysis [get_ports $port]
+    lappend lifted $port
+  }
+}
 repair_design -slew_margin $slew_margin
+foreach port $lifted {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin -max_passes 2000
 # The hold delay cells are freed for the hold repair alone: freed for the whole round, slew repair
 # took HB1xp67 as a long-wire repeater (388 ps of slew, -243 ps of setup on the top, eco1).

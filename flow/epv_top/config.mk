@@ -79,6 +79,8 @@ export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
 export ECO_SETUP_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 10
 export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
+# held low in functional mode, but its net still needs repeaters for its slew
+export ECO_SLEW_PORTS = test_mode
 
 # GDS, merged with the partitions' own
 PARTITION_GDS = $(PROJECT_ROOT)/build/lane_flow/results/asap7/cipher_lane/base/6_final.gds \
