@@ -1,0 +1,61 @@
+Slot cache, fifth route
+=======================
+
+slot_route_4's routed database with one ECO round (``make slot-eco``, flow
+variant eco7, then copied to the base variant): a repair session on the
+flow's extraction, the stock detailed route in sessions of its own, and a
+threshold swap for a pin that the route left over the slew limit. Same RTL
+(6a9739f), outline, constraints and tree as slot_route_4. Timing is at the
+slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
+with 5% derates, 10% on the SRAMs, 30 ps setup and 8 ps hold uncertainty.
+The repair ran on 5 threads, the detailed route on 5.
+
+.. image:: slot_route_5.png
+
+The ECO round
+-------------
+
+``flow/common/eco.tcl`` with 10 ps of setup margin and 10% of slew margin
+(the defaults in ``config.mk``), the hold delay cells freed for the hold
+repair alone. The tool's own lines::
+
+    [INFO FLW-0960] eco before: setup -25.1 ps (tns -376.5), hold 6.7 ps (tns 0.0), 38 slew and 0 capacitance violations
+    [INFO RSZ-0038] Inserted 10 buffers in 17 nets.
+    [INFO RSZ-0094] Found 37 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 8 instances: 2 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0032] Inserted 21 hold buffers.
+    [INFO FLW-0961] eco: 31 cells added, 7 resized, 64 nets with new pins
+    [INFO FLW-0962] eco: 16527 wires taken out for the detailed route
+
+The detailed route (stock step, 5 threads, 59 minutes): 8,355, 1,406,
+1,175, 47, 18, 18 and 0 markers after its seven passes. The flow's final
+report then read setup +0.7 ps, hold met, and one pin over the slew limit
+(``_12780_/C``, 325.2 ps against 320 ps). ``flow/common/eco_vt.tcl``::
+
+    [INFO FLW-0963] eco vt: 1 pins over the slew limit: _12780_/C
+    [INFO FLW-0967] eco vt: _12769_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_L
+    [INFO FLW-0968] eco vt: 1 drivers swapped; 0 pins over the slew limit after
+
+Result on the flow's extraction
+-------------------------------
+
+``make slot-report SLOT_STAGE=6_final``::
+
+    corner slow: setup wns 0.7 ps, tns 0.0 ps, hold wns 11.3 ps, tns 0.0 ps
+    corner fast: setup wns 143.1 ps, tns 0.0 ps, hold wns 5.0 ps, tns 0.0 ps
+    instances 38520
+    clock slow: register arrival mean 214.9 ps, min 199.5 ps, max 247.3 ps
+    clock fast: register arrival mean 131.1 ps, min 121.2 ps, max 156.1 ps
+
+No slew, capacitance or fanout pin is over its limit. The worst setup path
+now ends at the tag SRAM's address (``st3_valid`` to ``addr_in[2]``, +0.7
+ps); the lock-state group of slot_route_4 has +6.2 ps.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/slot_cache.toml -j 4
+--record``) is recorded in ``signoff.csv``; its verdict is given in the
+README. An earlier run on eco5, the same round with no margin, passed
+routing, DRC, LVS and every other layout check, and missed only setup
+(-6.1 ps) and 4 slew pins (runs/eco_split_1.rst).
