@@ -60,13 +60,14 @@ foreach net [$block getNets] {
   }
 }
 
-# a level's own edits that the repair below cannot see (ECO_EDITS_TCL)
+remove_fillers
+global_route -start_incremental
+# a level's own edits that the repair below cannot see (ECO_EDITS_TCL), inside the incremental route so
+# that their new nets are routed: made before it, the cfg_clk synchronizer's new net of a second round
+# got no guide and the detailed router stopped (tree12b)
 if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   source $::env(ECO_EDITS_TCL)
 }
-
-remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 # a second round may ask for margins against the new route's changes (ECO_SETUP_MARGIN in ps,
 # ECO_SLEW_MARGIN in percent)
