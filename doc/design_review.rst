@@ -174,7 +174,7 @@ open stand in the sign-off pending list with their figures.
    * - R25
      - Even balanced to views with trees, the lane trunk (272 ps) and the slot cache's tree (360 ps mean, 107 ps spread behind one pin) put the latest register at 587 to 599 ps before the 5% derate.
      - serious
-     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. The fill line's gates, whose registers stood on both sides of an SRAM column, are now cloned one a side, and the routed tree gives 215.5 ps mean and 200.3 to 245.5 ps (slot_route_4). Open: the top's own spread, 439.2 to 593.1 ps on the routed top's extraction (top_route_4), and flat figures on routed databases.
+     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. The fill line's gates, whose registers stood on both sides of an SRAM column, are now cloned one a side, and the routed tree gives 215.5 ps mean and 200.3 to 245.5 ps (slot_route_4). The top's own spread came from clock gates whose registers stood in channels up to 165 um apart: the tree builder's branch points fell over the lanes and were moved off them, up to 100 um from their registers. Such gates are now split before the tree, one gate a channel group (eight gates, ten copies), and the routed top's registers span 452.4 to 539.0 ps (439.2 to 593.1 ps in top_route_4). Flat insertion is 574.1 ps at the slow corner (632.4 ps before) and flat skew 129.7 ps slow and 76.5 ps fast (top_route_5, slot_route_5). Open: the slow skew, set by the slot cache's SRAM clock pins at 444.4 to 454.2 ps, which its tree hangs ahead of its registers, and by the registers' own spread of 103.9 ps.
      - flat clock script at both corners
    * - R26
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.

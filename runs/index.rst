@@ -210,6 +210,36 @@ on their typical-only views and are estimates.
      - 0 router markers
      - see record
      - top_route_4.rst
+   * - eco_split_1
+     - ``slot_cache``, ``epv_top``
+     - ECO round with the detailed route in sessions of its own (eco5, eco1)
+     - -6.1 slot cache, -243.3 top (flow's extraction)
+     - see record
+     - met (flow's extraction)
+     - 0 (global route)
+     - 0 router markers; slot cache routing and DRC pass in sign-off
+     - see record
+     - eco_split_1.rst
+   * - slot_route_5
+     - ``slot_cache``
+     - GDS: slot_route_4 with one ECO round and threshold swaps
+     - +0.7 (flow's extraction)
+     - 0
+     - +5.0 (flow's extraction, fast)
+     - 0 (global route)
+     - 0 router markers; LVS passes with the GDS wire ends added
+     - see record
+     - slot_route_5.rst
+   * - top_route_5
+     - ``epv_top``
+     - GDS: gates split by channel group, tree, route, one ECO round, threshold swaps
+     - -1.1 (sign-off), -0.7 (flow's extraction)
+     - -1.1 (sign-off)
+     - met at every corner in both modes (sign-off)
+     - 0 (global route)
+     - 0 router markers; 3 GDS wire ends missing in LVS
+     - see record
+     - top_route_5.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, and on the final

@@ -9,24 +9,26 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top routed (top_route_4): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_4.png)
+![epv_top routed (top_route_5): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_5.png)
 
 The design is not signed off. The cipher lane passes: SIGNOFF PASS with
 setup +48.9 ps at the slow corner and hold +7.0 ps at the fast corner
-(lane_route_2). The slot cache and the top now both route with no router
-marker and trace clean in the sign-off command's LVS (slot_route_4,
-top_route_4). The slot cache's clock gates whose registers stood on both
-sides of an SRAM column are cloned one a side, which took its latest
-register from 82 to 30 ps after the mean and met hold. Each level still
-misses timing by tens of picoseconds: the slot cache's setup by 25 ps on one
-group of paths, the top's setup by 22.5 ps at the page-in steering's clock
-gates and its hold by 15 ps at the fast corner on 362 endpoints across the
-partitions' edges. A timing ECO on the routed database met both (slot cache
-setup +0.9 ps, top hold +2.5 ps), but its re-route left thousands of rule
-violations that the router had not reported, so it was taken out again.
-Every known miss stands in `signoff/pending` with its figure and cause, and
-the design review's rows R21 to R36 give the open faults. The DIGIT_WIDTH
-of the lane is 16.
+(lane_route_2). The slot cache's fifth route (slot_route_5) is slot_route_4
+with one timing ECO round: setup +0.7 ps and hold +5.0 ps on the flow's
+extraction, no pin over a slew limit, and routing, LVS, slack and the
+electrical checks pass in the sign-off command; its whole recorded run is
+given below. The top's fifth route (top_route_5) splits the clock gates
+whose registers stood in channels far apart, one gate a channel group,
+before the tree: the top's registers now span 86.6 ps at the slow corner
+(153.9 ps before), flat insertion is 574.1 ps (632.4 ps before) and hold is
+met at every corner in both modes. The top still misses setup by 1.1 ps on
+one endpoint and the slew limit on two pins of the `test_mode` net, and its
+GDS as streamed lacks five 6 nm wire ends (fixed in the flow for the next
+stream). Flat timing misses hold by 1.6 to 7.5 ps and flat skew is 129.7 ps
+at the slow corner, set by the slot cache's SRAM clocks. Every known miss
+stands in `signoff/pending` with its figure and cause, and the design
+review's rows R21 to R36 give the open faults. The DIGIT_WIDTH of the lane
+is 16.
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
@@ -53,23 +55,23 @@ are estimates.
 | uncontended slot hit | at most 8 cycles | 8 (RTL) | bench `workload`, 6a9739f |
 | setup, slow corner, `cipher_lane` | not negative | +48.9 ps, extracted, sign-off | lane_route_2, 012803f |
 | hold, fast corner, `cipher_lane` | not negative | +7.0 ps, extracted, sign-off | lane_route_2, 012803f |
-| setup and hold, `slot_cache` | not negative | setup -25.1 ps (slow, one group of paths from `st4_slot` to `lock_state`), hold +4.1 ps (fast), flow's extraction | slot_route_4, 6a9739f |
-| setup and hold, `epv_top` | not negative | setup -22.5 ps (slow, the page-in steering's two clock gates, 4 endpoints), hold -15.0 ps (fast, 362 endpoints) and -4.4 ps (typical), removal -27.3 ps in shift mode, extracted, sign-off | top_route_4, 6a9739f |
-| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup -25.1 ps, hold -17.7 ps (fast), 764 to 771 checks over 20 ps at each corner (final databases, extracted) | top_route_4 |
-| clock insertion delay, flat | at most 595 ps | 632.4 ps slow (the page-out arbiter's output register), 425.9 ps fast; slot cache alone 215.5 ps mean, latest register 246.0 ps (flow's extraction) | top_route_4, slot_route_4 |
-| clock skew, flat | at most 100 ps | 163.5 ps slow, 123.5 ps fast | top_route_4 |
+| setup and hold, `slot_cache` | not negative | setup +0.7 ps (slow), hold +5.0 ps (fast), flow's extraction; the sign-off command's slack check passes | slot_route_5, 6a9739f |
+| setup and hold, `epv_top` | not negative | setup -1.1 ps (slow, one endpoint: `page_in_data[115]` to the page-in head, behind a hold delay cell that the ECO put at the pin), hold met at every corner in both modes, extracted, sign-off | top_route_5, 6a9739f |
+| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup +1.8 ps, hold -1.6 ps (slow), -1.9 ps (fast), -7.5 ps (shift, slow); 271 to 512 checks over 20 ps at each mode and corner, most at the slot cache's line request outputs (final databases, extracted) | top_route_5, slot_route_5 |
+| clock insertion delay, flat | at most 595 ps | 574.1 ps slow (the page-in steering's lane data registers), 355.1 ps fast; slot cache alone 214.9 ps mean, latest register 247.3 ps (flow's extraction) | top_route_5, slot_route_5 |
+| clock skew, flat | at most 100 ps | 129.7 ps slow (the slot cache's SRAM clock pins at 444.4 ps; the registers alone span 103.9 ps), 76.5 ps fast | top_route_5, slot_route_5 |
 | static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.338% and slot cache 0.33% VDD and 0.40% VSS fed at the top's via landings, top 1.11% (sign-off); sums 0.34% at the lanes and 1.05% at the slot cache (workload power, earlier databases) | lane_route_2, slot_route_3, top_route_2, scripts_2 |
-| SLVT share | at most 35% of cells | 19.5% over the design (lane 24.3%, slot cache 11.6%, top 7.6%) | top_route_4 |
+| SLVT share | at most 35% of cells | 19.6% over the design (lane 24.3%, slot cache 11.6%, top 7.8%) | top_route_5, scripts_3 |
 | outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | top_route_2 |
 | utilization, lane | 52% | 52% of the core synthesized, 57.0% routed | lane_route_2, scripts_2 |
-| utilization, slot cache | 52% | 43.8% synthesized with the expected hold buffers (sized by its macros, design review R35), 55.7% routed | slot_route_3, slot_route_4 |
-| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (final databases) | top_route_4 |
+| utilization, slot cache | 52% | 43.8% synthesized with the expected hold buffers (sized by its macros, design review R35), 55.8% routed | slot_route_3, slot_route_5 |
+| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (final databases) | top_route_5, scripts_3 |
 | cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,605, 13,468, 20,936 | lane_place_1, slot_place_1, top_place_1 |
 | line and branch coverage | 90% each | passed at every level | sign-off `coverage` in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 | sign-off `mutants`, CI trial on 542aab0 |
-| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_4 |
+| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_5, scripts_3 |
 | control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state` in CI |
-| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers and LVS clean; DRC in the sign-off records | lane_route_2, slot_route_4, top_route_4 |
+| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers; slot cache LVS clean, top LVS short of 3 wire ends in its GDS as streamed (the flow now adds them); DRC in the sign-off records | lane_route_2, slot_route_5, top_route_5 |
 
 ## Build and test
 
@@ -103,7 +105,7 @@ each level and the project's own scripts. It takes hours.
 | `make four-state` | four-state reset simulation of the whole RTL in Icarus |
 | `make model` | the Murphi protocol models with rumur (outside CI) |
 | `make lane-final`, `make slot-final`, `make top-final` | each level to GDS (`-place`, `-cts`, `-route` stop earlier) |
-| `make slot-eco`, `make top-eco` | one timing ECO round on a routed database (repair, incremental global route, detailed route again); not part of the route step, since its re-route failed the sign-off command's rule checks (slot_route_4) |
+| `make slot-eco`, `make top-eco` | one timing ECO round on a routed database: repair and an incremental global route in one session, the stock detailed route in sessions of their own, then threshold swaps for pins left over the slew limit; the route step ends with it |
 | `make lane-views`, `make slot-views` | a partition's LEF and Liberty for the top, one corner a session |
 | `make lane-early`, `make slot-early`, `make top-early` | `signoff run --early` on the placed level |
 | `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
