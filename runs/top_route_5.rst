@@ -111,9 +111,12 @@ What is left, each with its cause:
 * two slew pins on the ``test_mode`` net (395 ps against 320 ps): the pin
   drives eight loads across the die with no repeater, since the port
   buffering and every slew repair skip a pin held by case analysis;
-* five zero-extension wire stubs that the flow's GDS stream drops (see
-  ``flow/common/gds_stubs.py``); the GDS of this run was streamed before the
-  fix.
+* three wire ends that the flow's GDS stream drops at zero-extension stubs
+  (the sign-off LVS check: M2 at 286.134 15.543, 60.996 89.523 and 204.636
+  89.757 um). The GDS of this run was streamed before the fix; with the five
+  squares that ``flow/common/gds_stubs.py`` adds to it, the same check
+  passes on this database (``signoff run signoff/epv_top.toml -D
+  variant=gdspatch --only lvs``, 7 of 7 items).
 
 A second ECO round on this database (variant tree12b) lifts the case
 analysis on ``test_mode`` for its slew repair; it was not finished at this
