@@ -64,6 +64,8 @@ slot-eco:
 	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt
 	@grep -E 'FLW-096[3-8]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_5_vt.log
+	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply
+	@grep -E 'FLW-09(69|74)' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_6_vt_apply.log
 
 slot-final: $(SLOT_RESULTS)/5_route.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) do-finish

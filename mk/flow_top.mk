@@ -67,6 +67,8 @@ top-eco:
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt
 	@grep -E 'FLW-096[3-8]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_5_vt.log
+	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply
+	@grep -E 'FLW-09(69|74)' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_6_vt_apply.log
 
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) top-route

@@ -4,10 +4,15 @@
 # pin a few picoseconds over the slew limit (the slot cache: one pin at 325.2 ps against 320 ps, eco7).
 # A driver of such a pin is swapped to the next faster threshold of the same cell (R to L, L to SL).
 # The three flavours of an ASAP7 cell share their outline and pins, so the routed wires stay as they
-# are and only the GDS changes. The routed database is kept as 5_route_vt_in.odb and replaced.
+# are and only the GDS changes.
+#
+# This session only finds the swaps and writes them to 5_route_vt.txt; eco_vt_apply.tcl makes them in a
+# session of its own. A database written after extraction loses the detailed router's patch shapes
+# (the extractor re-encodes every wire): written from this session, the slot cache's route fell from
+# 28,903 patch rectangles to 520 and the top's failed the sign-off routing rules by the thousand
+# (top_route_5).
 source $::env(SCRIPTS_DIR)/load.tcl
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_vt_in.odb
-load_design 5_route_vt_in.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
@@ -61,6 +66,7 @@ set before [violators]
 utl::info FLW 963 "eco vt: [llength $before] pins over the slew limit: [join $before { }]"
 
 set swapped {}
+set swaps {}
 foreach name $before {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
@@ -88,12 +94,16 @@ foreach name $before {
   set from [[$inst getMaster] getName]
   $inst swapMaster $twin
   lappend swapped [$inst getName]
+  lappend swaps "[$inst getName] $from [$twin getName]"
   utl::info FLW 967 "eco vt: [$inst getName] $from -> [$twin getName]"
 }
 
+# the swaps' effect, judged in this session on the same extraction; the database is not written here
 extract
 set after [violators]
-utl::info FLW 968 "eco vt: [llength $swapped] drivers swapped; [llength $after] pins over the slew limit after"
+utl::info FLW 968 "eco vt: [llength $swapped] drivers to swap; [llength $after] pins over the slew limit after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set stream [open $::env(RESULTS_DIR)/5_route_vt.txt w]
+puts $stream [join $swaps \n]
+close $stream
