@@ -3,9 +3,10 @@
 # One round: extracted parasitics, repair of slew, setup and hold, legalisation of the new and resized
 # cells only, and an incremental global route. Every signal wire is then taken out and the database is
 # saved as the global route's (5_1_grt.odb), so that the stock detailed-route, fill and route steps run
-# again in sessions of their own. Run in the same session as the repair, the detailed router's wires
-# came out without their patches (0 patch shapes against 4,553 in the stock step) and the sign-off
-# command's rule checks failed by the thousand (slot_route_4). The round's input is kept as
+# again in sessions of their own. Run in the same session as the repair, the detailed route was
+# extracted before the database was written, and the extractor re-encodes every wire without the
+# router's patch shapes (0 against 4,553 in the stock step): the sign-off command's rule checks failed
+# by the thousand (slot_route_4). No session that writes a routed database may extract first. The round's input is kept as
 # 5_route_eco_in.odb, and the global route that it replaces as 5_1_grt_eco_in.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_eco_in.odb
