@@ -1,7 +1,8 @@
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# The streamed GDS gets the wire ends that the DEF reader drops at zero-extension stubs
-# (flow/common/gds_stubs.py); the stream as written is kept as 6_final_streamed.gds.
+# The streamed GDS gets any wire end that the DEF reader drops at a zero-extension stub, as a guard
+# (flow/common/gds_stubs.py, which adds none on the final routes); the stream as written is kept as
+# 6_final_streamed.gds.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 define gds_stubs
 	mv -f $(1)/6_final.gds $(1)/6_final_streamed.gds

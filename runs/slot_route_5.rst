@@ -36,6 +36,16 @@ report then read setup +0.7 ps, hold met, and one pin over the slew limit
     [INFO FLW-0967] eco vt: _12769_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_L
     [INFO FLW-0968] eco vt: 1 drivers swapped; 0 pins over the slew limit after
 
+The swap was first made in the session that had extracted the route, and
+the database written from it had lost the detailed router's patch shapes
+(520 patch rectangles in the DEF against 28,903 on eco5): the extractor
+re-encodes every wire. The sign-off LVS check then found two 6 nm wire ends
+missing from the GDS, at the short stubs that the re-encoding left. The
+swap is now found in one session (``eco_vt.tcl``) and made in another with
+no extraction (``eco_vt_apply.tcl``). Made again that way on the route
+before the swap, the final DEF holds 28,863 patch rectangles and the GDS
+needs no added wire end.
+
 Result on the flow's extraction
 -------------------------------
 

@@ -1,12 +1,15 @@
 """Add to a streamed GDS the wire ends that the DEF reader drops at zero-extension stubs.
 
-The detailed router can end a wire with a stub shorter than half the wire's width whose last point has
-no extension, as in ``VIA23 ( 13110 * ) ( 13113 * 0 )``. The database gives the segment before the stub
-its full extension past the stub's first point, but the KLayout DEF reader makes the points one path
-that ends at the stub's last point, 6 nm short. The sign-off command holds the GDS to the database and
-found two such ends missing (slot_route_5, M2 at 13.116 73.017 um and 13.116 86.517 um). For each such
-stub, a square of the wire's width centred on its first point (inside the database's own shape) is
-added to the top cell on the metal's layer.
+A wire that ends with a stub shorter than half its width, whose last point has no extension, as in
+``VIA23 ( 13110 * ) ( 13113 * 0 )``, is read differently by the database and by the KLayout DEF
+reader: the database gives the segment before the stub its full extension past the stub's first
+point, the reader makes the points one path that ends at the stub's last point, 6 nm short. The
+sign-off command holds the GDS to the database and found such ends missing on slot_route_5 and
+top_route_5 (2 and 3). Those stubs came from a database written after extraction, which re-encodes
+every wire without the detailed router's patch shapes; written without extraction, neither level's
+route has one (0 added). The script stays in the stream as a guard: for each such stub it adds a square
+of the wire's width centred on its first point (inside the database's own shape) to the top cell on the
+metal's layer, and prints how many it added.
 
 usage: gds_stubs.py DEF TECH_LEF GDS_IN GDS_OUT
 """
