@@ -111,12 +111,21 @@ What is left, each with its cause:
 * two slew pins on the ``test_mode`` net (395 ps against 320 ps): the pin
   drives eight loads across the die with no repeater, since the port
   buffering and every slew repair skip a pin held by case analysis;
-* three wire ends that the flow's GDS stream drops at zero-extension stubs
-  (the sign-off LVS check: M2 at 286.134 15.543, 60.996 89.523 and 204.636
-  89.757 um). The GDS of this run was streamed before the fix; with the five
-  squares that ``flow/common/gds_stubs.py`` adds to it, the same check
-  passes on this database (``signoff run signoff/epv_top.toml -D
-  variant=gdspatch --only lvs``, 7 of 7 items).
+The first sign-off run on this database (``signoff run signoff/epv_top.toml
+-j 8 --record``, stopped before its DRC and mutants had finished) passed
+placement, grid, size, design, structure, parasitics, corners, equivalence,
+constraints, clocks, exceptions, SDC, crossings, bench, macros, power,
+coverage, IR, gate-level simulation and RTL. It failed routing (3,220
+corner-spacing rules on M2 to M6) and LVS (three 6 nm wire ends missing from
+the GDS). Both came from the threshold swaps: they were made in the session
+that had extracted the route, and the database written from it had lost the
+detailed router's patch shapes (the extractor re-encodes every wire). The
+swaps are now found in one session and made in another with no extraction.
+Made again that way on the route before them, the final DEF holds 48,414
+patch rectangles, the GDS needs no added wire end, and the sign-off routing
+and LVS checks pass (``signoff run signoff/epv_top.toml --only routing,lvs``:
+6 of 6 and 7 of 7 items). The top's whole sign-off run on this database is
+not finished at this landing.
 
 A second ECO round on this database (variant tree12b) lifts the case
 analysis on ``test_mode`` for its slew repair; it was not finished at this

@@ -16,15 +16,13 @@ setup +48.9 ps at the slow corner and hold +7.0 ps at the fast corner
 (lane_route_2). The slot cache's fifth route (slot_route_5) is slot_route_4
 with one timing ECO round: setup +0.7 ps and hold +5.0 ps on the flow's
 extraction, no pin over a slew limit, and routing, LVS, slack and the
-electrical checks pass in the sign-off command; its whole recorded run is
-given below. The top's fifth route (top_route_5) splits the clock gates
+electrical checks pass in the sign-off command. The top's fifth route (top_route_5) splits the clock gates
 whose registers stood in channels far apart, one gate a channel group,
 before the tree: the top's registers now span 86.6 ps at the slow corner
 (153.9 ps before), flat insertion is 574.1 ps (632.4 ps before) and hold is
 met at every corner in both modes. The top still misses setup by 1.1 ps on
-one endpoint and the slew limit on two pins of the `test_mode` net, and its
-GDS as streamed lacks five 6 nm wire ends (fixed in the flow for the next
-stream). Flat timing misses hold by 1.6 to 7.5 ps and flat skew is 129.7 ps
+one endpoint and the slew limit on two pins of the `test_mode` net; its
+routing and LVS checks pass, and its whole sign-off run is not finished. Flat timing misses hold by 1.6 to 7.5 ps and flat skew is 129.7 ps
 at the slow corner, set by the slot cache's SRAM clocks. Every known miss
 stands in `signoff/pending` with its figure and cause, and the design
 review's rows R21 to R36 give the open faults. The DIGIT_WIDTH of the lane
@@ -71,7 +69,7 @@ are estimates.
 | mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 | sign-off `mutants`, CI trial on 542aab0 |
 | scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_5, scripts_3 |
 | control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state` in CI |
-| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers; slot cache LVS clean, top LVS short of 3 wire ends in its GDS as streamed (the flow now adds them); DRC in the sign-off records | lane_route_2, slot_route_5, top_route_5 |
+| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers; routing rules and LVS pass in the sign-off command at both; slot cache DRC in its sign-off record, top DRC not yet finished | lane_route_2, slot_route_5, top_route_5 |
 
 ## Build and test
 
