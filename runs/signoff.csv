@@ -33,15 +33,15 @@ epv_top,wire_length_um,367485
 slot_cache,bench_block_cycles,10
 slot_cache,bench_slot_hit_cycles,8
 slot_cache,bench_throughput_gbps,50.72
-slot_cache,cell_area_um2,2613.68
+slot_cache,cell_area_um2,2644.29
 slot_cache,core_area_um2,12065.6
 slot_cache,die_area_um2,12553.4
 slot_cache,excepted_endpoints,0
 slot_cache,exceptions,4
-slot_cache,hold_slack_ns,-0.050181
+slot_cache,hold_slack_ns,0.005209
 slot_cache,period_ns,1
-slot_cache,power_mw,3.16627
-slot_cache,setup_slack_ns,-0.027063
+slot_cache,power_mw,3.10666
+slot_cache,setup_slack_ns,0.000706
 slot_cache,synth_cells,13865
-slot_cache,timed_endpoints,15867
-slot_cache,wire_length_um,198521
+slot_cache,timed_endpoints,15875
+slot_cache,wire_length_um,197748

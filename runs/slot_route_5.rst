@@ -64,8 +64,14 @@ ps); the lock-state group of slot_route_4 has +6.2 ps.
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/slot_cache.toml -j 4
---record``) is recorded in ``signoff.csv``; its verdict is given in the
-README. An earlier run on eco5, the same round with no margin, passed
-routing, DRC, LVS and every other layout check, and missed only setup
-(-6.1 ps) and 4 slew pins (runs/eco_split_1.rst).
+The whole sign-off run on the final database (``signoff run
+signoff/slot_cache.toml -j 6 --record``, folder
+``build/signoff_full/slot_cache``; figures in ``signoff.csv``)::
+
+    figures: ... setup_slack_ns=0.000706 hold_slack_ns=0.005209 timed_endpoints=15875 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS slot_cache: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check passes, DRC, LVS, routing, slack, electrical and mutants among
+them. A first whole run on this route was stopped when its LVS check found
+the two wire ends that the first threshold-swap session had lost (see
+above).

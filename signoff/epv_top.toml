@@ -20,18 +20,21 @@ sdc = ["constraints/epv_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/epv_top.shift.sdc"]
 
-# hardened partitions, by the views written from their own layouts one corner a session
+# hardened partitions, by the views written from their own layouts one corner a session, and their whole
+# sign-off runs as make signoff writes them (the levels check)
 [[macro]]
 name = "cipher_lane"
 lef = "$views/cipher_lane.lef"
 gds = "build/lane_flow/results/asap7/cipher_lane/base/6_final.gds"
 lib = { slow = "$views/cipher_lane_slow.lib", typical = "$views/cipher_lane_typ.lib", fast = "$views/cipher_lane_fast.lib" }
+report = "build/signoff_full/cipher_lane/report.json"
 
 [[macro]]
 name = "slot_cache"
 lef = "$views/slot_cache.lef"
 gds = "build/slot_flow/results/asap7/slot_cache/$slot_variant/6_final.gds"
 lib = { slow = "$views/slot_cache_slow.lib", typical = "$views/slot_cache_typ.lib", fast = "$views/slot_cache_fast.lib" }
+report = "build/signoff_full/slot_cache/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -13,10 +13,10 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 
 The design is not signed off. The cipher lane passes: SIGNOFF PASS with
 setup +48.9 ps at the slow corner and hold +7.0 ps at the fast corner
-(lane_route_2). The slot cache's fifth route (slot_route_5) is slot_route_4
-with one timing ECO round: setup +0.7 ps and hold +5.0 ps on the flow's
-extraction, no pin over a slew limit, and routing, LVS, slack and the
-electrical checks pass in the sign-off command. The top's fifth route (top_route_5) splits the clock gates
+(lane_route_2). The slot cache passes too: SIGNOFF PASS on its fifth
+route (slot_route_5, slot_route_4 with one timing ECO round), with setup
++0.7 ps at the slow corner and hold +5.2 ps at the fast corner in the
+sign-off command's whole recorded run. The top's fifth route (top_route_5) splits the clock gates
 whose registers stood in channels far apart, one gate a channel group,
 before the tree: the top's registers now span 86.6 ps at the slow corner
 (153.9 ps before), flat insertion is 574.1 ps (632.4 ps before) and hold is
@@ -53,7 +53,7 @@ are estimates.
 | uncontended slot hit | at most 8 cycles | 8 (RTL) | bench `workload`, 6a9739f |
 | setup, slow corner, `cipher_lane` | not negative | +48.9 ps, extracted, sign-off | lane_route_2, 012803f |
 | hold, fast corner, `cipher_lane` | not negative | +7.0 ps, extracted, sign-off | lane_route_2, 012803f |
-| setup and hold, `slot_cache` | not negative | setup +0.7 ps (slow), hold +5.0 ps (fast), flow's extraction; the sign-off command's slack check passes | slot_route_5, 6a9739f |
+| setup and hold, `slot_cache` | not negative | setup +0.7 ps (slow), hold +5.2 ps (fast), extracted, sign-off (SIGNOFF PASS) | slot_route_5, 6a9739f |
 | setup and hold, `epv_top` | not negative | setup -1.1 ps (slow, one endpoint: `page_in_data[115]` to the page-in head, behind a hold delay cell that the ECO put at the pin), hold met at every corner in both modes, extracted, sign-off | top_route_5, 6a9739f |
 | flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup +1.8 ps, hold -1.6 ps (slow), -1.9 ps (fast), -7.5 ps (shift, slow); 271 to 512 checks over 20 ps at each mode and corner, most at the slot cache's line request outputs (final databases, extracted) | top_route_5, slot_route_5 |
 | clock insertion delay, flat | at most 595 ps | 574.1 ps slow (the page-in steering's lane data registers), 355.1 ps fast; slot cache alone 214.9 ps mean, latest register 247.3 ps (flow's extraction) | top_route_5, slot_route_5 |
@@ -69,7 +69,7 @@ are estimates.
 | mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 | sign-off `mutants`, CI trial on 542aab0 |
 | scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_5, scripts_3 |
 | control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state` in CI |
-| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers; routing rules and LVS pass in the sign-off command at both; slot cache DRC in its sign-off record, top DRC not yet finished | lane_route_2, slot_route_5, top_route_5 |
+| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers; routing rules and LVS pass in the sign-off command at both; slot cache DRC passes (SIGNOFF PASS), top DRC not yet finished | lane_route_2, slot_route_5, top_route_5 |
 
 ## Build and test
 
