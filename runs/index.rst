@@ -225,9 +225,9 @@ on their typical-only views and are estimates.
      - GDS: slot_route_4 with one ECO round and threshold swaps
      - +0.7 (flow's extraction)
      - 0
-     - +5.0 (flow's extraction, fast)
+     - +5.2 (sign-off, fast)
      - 0 (global route)
-     - 0 router markers; LVS passes with the GDS wire ends added
+     - 0 router markers; SIGNOFF PASS (DRC, LVS, routing)
      - see record
      - slot_route_5.rst
    * - top_route_5
@@ -237,7 +237,7 @@ on their typical-only views and are estimates.
      - -1.1 (sign-off)
      - met at every corner in both modes (sign-off)
      - 0 (global route)
-     - 0 router markers; 3 GDS wire ends missing in LVS
+     - 0 router markers; routing and LVS pass in sign-off, DRC not finished
      - see record
      - top_route_5.rst
 
