@@ -9,7 +9,7 @@ cipher_lane,excepted_endpoints,0
 cipher_lane,exceptions,4
 cipher_lane,hold_slack_ns,0.006991
 cipher_lane,period_ns,1
-cipher_lane,power_mw,8.30886
+cipher_lane,power_mw,8.4017
 cipher_lane,setup_slack_ns,0.048943
 cipher_lane,synth_cells,22314
 cipher_lane,timed_endpoints,7904
