@@ -63,7 +63,7 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 top-eco:
 	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		$(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
-	@grep -E 'FLW-09(6[0-2]|72)' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
+	@grep -E 'FLW-09(6[0-2]|7[2-7])' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt
 	@grep -E 'FLW-096[3-8]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_5_vt.log

@@ -95,7 +95,12 @@ repair_timing -setup -setup_margin $setup_margin -max_passes 2000
 if {[info exists ::env(ECO_FREE_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+# A level may ask for a wider hold margin than its tree's (ECO_HOLD_MARGIN in ps): the top's port
+# budgets count from the mean arrival over its own registers, which stands above the flat mean over
+# every level's registers (498.0 against 477.4 ps slow, 310.3 against 296.7 ps fast, top_route_5), so
+# its port paths' hold is that much smaller flat than alone.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 if {[info exists ::env(ECO_FREE_CELLS)]} {
   set_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
 }

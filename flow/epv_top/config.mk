@@ -78,6 +78,11 @@ export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
 # cache's -25.1 ps of setup came back at -6.1 ps after its route (eco5)
 export ECO_SETUP_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 10
+# The top's port budgets count from the mean arrival over the top's own registers, which stood 20.6 ps
+# (slow) and 13.6 ps (fast) after the flat mean over every level's (top_route_5): with the slot cache's
+# clock padded (eco_edits.tcl) the gap is about 11 and 8 ps, and a hold margin of 20 ps keeps the port
+# paths' flat hold above zero after the route takes its few picoseconds back
+export ECO_HOLD_MARGIN ?= 20
 export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
 # held low in functional mode, but its net still needs repeaters for its slew
 export ECO_SLEW_PORTS = test_mode
