@@ -11,7 +11,7 @@ SLOT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 SLOT_TIMED = /usr/bin/time -f '%e s' -a -o $(SLOT_WORK)/times.$(SLOT_VARIANT).txt
 
-.PHONY: slot-synth slot-floorplan slot-place slot-cts slot-route slot-eco slot-final slot-route-trial slot-views \
+.PHONY: slot-edge-vias slot-synth slot-floorplan slot-place slot-cts slot-route slot-eco slot-final slot-route-trial slot-views \
 	slot-early slot-picture slot-report
 
 slot-synth:
@@ -66,6 +66,15 @@ slot-eco:
 	@grep -E 'FLW-096[3-8]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_5_vt.log
 	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply
 	@grep -E 'FLW-09(69|74)' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_6_vt_apply.log
+	$(MAKE) slot-edge-vias
+
+# supply vias whose M4 landing ends under 40 nm from a signal wire on its track, at the SRAMs' pin
+# edges, taken out of the routed database (flow/common/edge_vias.py); a second run finds none
+slot-edge-vias:
+	openroad -python -exit $(CURDIR)/flow/common/edge_vias.py $(SLOT_RESULTS)/5_route.odb $(SLOT_RESULTS)/5_route.odb \
+		> $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_7_edge_vias.log 2>&1 \
+		|| { tail -5 $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_7_edge_vias.log; exit 1; }
+	@grep 'power vias taken out' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_7_edge_vias.log
 
 slot-final: $(SLOT_RESULTS)/5_route.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) do-finish
