@@ -80,9 +80,11 @@ export ECO_SETUP_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 10
 # The top's port budgets count from the mean arrival over the top's own registers, which stood 20.6 ps
 # (slow) and 13.6 ps (fast) after the flat mean over every level's (top_route_5): with the slot cache's
-# clock padded (eco_edits.tcl) the gap is about 11 and 8 ps, and a hold margin of 20 ps keeps the port
-# paths' flat hold above zero after the route takes its few picoseconds back
-export ECO_HOLD_MARGIN ?= 20
+# clock padded (eco_edits.tcl) the gap is about 11 and 8 ps. A hold margin of 15 ps lifts the port
+# paths' flat hold above zero after the route takes its few picoseconds back; 1,358 endpoints stood
+# under 15 ps at the fast corner on the second round's route, and the 6,056 under 20 ps overran the
+# repair's buffer limit (RSZ-0060 after 3,169 buffers)
+export ECO_HOLD_MARGIN ?= 15
 export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
 # held low in functional mode, but its net still needs repeaters for its slew
 export ECO_SLEW_PORTS = test_mode
