@@ -174,13 +174,13 @@ open stand in the sign-off pending list with their figures.
    * - R25
      - Even balanced to views with trees, the lane trunk (272 ps) and the slot cache's tree (360 ps mean, 107 ps spread behind one pin) put the latest register at 587 to 599 ps before the 5% derate.
      - serious
-     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. The fill line's gates, whose registers stood on both sides of an SRAM column, are now cloned one a side, and the routed tree gives 215.5 ps mean and 200.3 to 245.5 ps (slot_route_4). The top's own spread came from clock gates whose registers stood in channels up to 165 um apart: the tree builder's branch points fell over the lanes and were moved off them, up to 100 um from their registers. Such gates are now split before the tree, one gate a channel group (eight gates, ten copies), and the routed top's registers span 452.4 to 539.0 ps (439.2 to 593.1 ps in top_route_4). Flat insertion is 574.1 ps at the slow corner (632.4 ps before) and flat skew 129.7 ps slow and 76.5 ps fast (top_route_5, slot_route_5). Open: the slow skew, set by the slot cache's SRAM clock pins at 444.4 to 454.2 ps, which its tree hangs ahead of its registers, and by the registers' own spread of 103.9 ps.
+     - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. The fill line's gates, whose registers stood on both sides of an SRAM column, are now cloned one a side, and the routed tree gives 215.5 ps mean and 200.3 to 245.5 ps (slot_route_4). The top's own spread came from clock gates whose registers stood in channels up to 165 um apart: the tree builder's branch points fell over the lanes and were moved off them, up to 100 um from their registers. Such gates are now split before the tree, one gate a channel group (eight gates, ten copies), and the routed top's registers span 452.4 to 539.0 ps (439.2 to 593.1 ps in top_route_4). Flat insertion is 574.1 ps at the slow corner (632.4 ps before) and flat skew 129.7 ps slow and 76.5 ps fast (top_route_5, slot_route_5). The slow skew that was left, set by the slot cache's SRAM clock pins at 444.4 to 454.2 ps, which its tree hangs ahead of its registers, is closed by a pad of a BUFx2 and a BUFx4 LVT ahead of the slot cache's clock pin (+49.9 ps slow, +27.2 ps fast), an edit of the top's third ECO round: flat insertion 568.1 ps, flat skew 94.4 ps slow and 63.8 ps fast (top_route_6, flat_3).
      - flat clock script at both corners
    * - R26
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.
      - minor
      - Budgets from the placed top: lookup 450 ps, ``rst_n`` 400 ps, scan 700 ps in ``func`` and 4,300 ps in ``shift``.
-     - flat timing comparison (flat_1 found it). On the final databases (flat_2) the slot cache's response outputs are still up to 190 ps worse flat than alone, now because its routed tree clocks their registers late; open with R25.
+     - flat timing comparison (flat_1 found it). On the final databases (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat: the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and the slot cache's line-request budgets. Open, in the sign-off pending list.
    * - R27
      - The reset synchronizer clears at once, but its registered copy does not, so a pin that falls less than about 100 ps before an edge takes effect one edge later than the interface stated.
      - minor

@@ -241,6 +241,27 @@ on their typical-only views and are estimates.
      - see record
      - top_route_5.rst
 
+   * - top_route_6
+     - ``epv_top``
+     - GDS: top_route_5 with two more ECO rounds (the third pads the slot cache's clock pin, hold margin 15 ps) and the slot cache's edge vias taken out
+     - +9.4 (flow's extraction)
+     - 0
+     - +11.6 (flow's extraction, fast)
+     - 0 (global route)
+     - 0 router markers
+     - see record
+     - top_route_6.rst
+   * - flat_3
+     - all levels
+     - flat timing and flat clock on the final databases
+     - +0.63 flat
+     - 0
+     - +6.33 flat (fast)
+     - not applicable
+     - not applicable
+     - not applicable
+     - flat_3.rst
+
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, and on the final
 databases in scripts_2.rst.

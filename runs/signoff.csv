@@ -17,19 +17,18 @@ cipher_lane,wire_length_um,113400
 epv_top,bench_block_cycles,10
 epv_top,bench_slot_hit_cycles,8
 epv_top,bench_throughput_gbps,50.72
-epv_top,cell_area_um2,4658.32
+epv_top,cell_area_um2,4746.02
 epv_top,core_area_um2,49224.6
 epv_top,die_area_um2,50239.8
 epv_top,excepted_endpoints,320
 epv_top,exceptions,14
-epv_top,hold_slack_ns,-0.162698
+epv_top,hold_slack_ns,0.007605
 epv_top,max_delays_ns,1
 epv_top,period_ns,1
-epv_top,power_mw,38.3775
-epv_top,setup_slack_ns,-0.093503
-epv_top,synth_cells,21308
-epv_top,timed_endpoints,35572
-epv_top,wire_length_um,367485
+epv_top,setup_slack_ns,0.00942
+epv_top,synth_cells,20324
+epv_top,timed_endpoints,33422
+epv_top,wire_length_um,363079
 slot_cache,bench_block_cycles,10
 slot_cache,bench_slot_hit_cycles,8
 slot_cache,bench_throughput_gbps,50.72

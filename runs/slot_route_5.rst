@@ -75,3 +75,27 @@ Every check passes, DRC, LVS, routing, slack, electrical and mutants among
 them. A first whole run on this route was stopped when its LVS check found
 the two wire ends that the first threshold-swap session had lost (see
 above).
+
+Edge vias
+---------
+
+The top's sign-off DRC on its second ECO round (top_route_6) found 8 edges
+of rule M4.S.2 (40 nm along an M4 track) inside the slot cache, in a window
+that the slot cache's own sampled DRC had not drawn. Each was a VSS via of
+the SRAM grid, on the strap that stands over the pin edge of g_data[1] and
+g_data[5], whose M4 landing ended 36 nm from the wire that the detailed
+router brings to the next SRAM pin on the same track. ``make
+slot-edge-vias`` (``flow/common/edge_vias.py``, now the last step of the
+slot cache's ECO round) took the 18 such vias out of ``5_route.odb``; every
+SRAM rail keeps the other straps that cross it, and a second run on the
+result finds none::
+
+    edge vias: 18 power vias taken out, 67074 signal M4 rectangles read
+
+``make slot-final`` then wrote the final database and GDS again (timing
+unchanged on the flow's extraction: setup +0.7 ps, hold +5.0 ps), and the
+whole sign-off run was repeated on it (``signoff run
+signoff/slot_cache.toml -j 6 --record``)::
+
+    figures: ... setup_slack_ns=0.000706 hold_slack_ns=0.005209 timed_endpoints=15875 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS slot_cache: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
