@@ -132,6 +132,20 @@ middle of the band are closer to some lanes than to others, and a budget
 that is too generous for a short wire hides up to 65 ps of flat-timing
 slack.
 
+Measured against the routed top (flat timing on the final databases,
+flat_3), the output minimum of 0 ps is too generous: the top's registers
+that capture ``out_data``, ``out_last``, ``job_taken``, ``in_credit``,
+``done_valid`` and ``done_tag_ok`` are clocked later than the lane's mean
+arrival by more than the top's wires and repeaters delay the data, so the
+lane alone reports up to 107.8 ps more hold slack than flat at the slow
+corner (``out_last``) and up to 66.0 ps at the fast corner. Flat hold is met
+(+6.3 ps at the fast corner), but the specification's 20 ps allowance is
+not. One output budget serves both corners, and for 38 of these outputs the
+budget that brings the slow corner within 20 ps leaves their hold alone
+negative at the fast corner. Closing it needs either more hold delay at
+those outputs inside the lane or the top's capturing registers clocked
+closer to the lanes' mean; both change a layout, and neither is made yet.
+
 Modes
 -----
 

@@ -146,6 +146,21 @@ boundary path is never better than its flat slack, which keeps the two
 within the 20 ps allowed. The minimum delay of every input and output is 0,
 which leaves the hold side of each port to the slot cache alone.
 
+Measured against the routed top (flat timing on the final databases,
+flat_3), this no longer holds for every port. The line requests leave the
+slot cache into the serializer's request buffer and beat logic, not into a
+register beside the pin: the slot cache alone reports up to 234.0 ps more
+setup slack than flat on ``line_req_data``, ``line_req_beat``,
+``line_req_valid`` and ``line_req_write``, which puts their outside delay
+near 415 ps rather than 200 ps. Their hold side is also optimistic
+(``line_req_addr`` up to 80.3 ps, ``line_req_write`` 63.0 ps at the slow
+corner), which a minimum output delay of about -61 ps and -44 ps would
+follow while the slot cache alone keeps at least 35 ps of hold at the fast
+corner. The inputs ``fill_data``, ``fill_addr`` and ``lookup_frame`` and the
+outputs ``resp_entry`` and ``resp_valid`` are 24.7 to 76.9 ps optimistic.
+These are constraint changes that leave the layout as it is; they are not
+made yet, since each asks for the slot cache's whole sign-off run again.
+
 The slot cache sees the top's repeaters as its drivers (``BUFx4``) and a
 load of 4 fF on each output. In shift mode every port of the slot cache has
 4,000 ps of the 10 ns tester clock outside it, as at the top pins.
@@ -214,3 +229,12 @@ registers arrive up to 60 ps after the ungated ones, because the ``ICGx1``
 gates (RVT) and the tree builder's LVT delay buffers scale differently
 between the corners. The scan paths between the two groups then need several
 thousand hold buffers, which are placed after the tree.
+
+Balanced to its midpoint, the slot cache left its SRAM clock pins as the
+earliest sinks of the design (444.4 ps at the slow corner), while the top's
+own registers ran later than their mean (to 574.1 ps): flat skew was
+129.7 ps (top_route_5). The top's third ECO round pads the slot cache's pin
+with a ``BUFx2`` and a ``BUFx4`` (LVT, +49.9 ps slow and +27.2 ps fast), and
+flat skew is 94.4 ps slow and 63.8 ps fast with a flat insertion of
+568.1 ps (top_route_6, flat_3). The pad moves the flat mean arrival 9.6 ps
+later, toward the top's own mean from which its pin budgets count.
