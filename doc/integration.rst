@@ -183,13 +183,13 @@ specification limits the insertion delay to 595 ps over every register and
 macro pin of all levels.
 
 The mean arrival at the top's own registers is a figure of the sign-off's
-``clocks`` check, and top_route_2 measured it at 504.5 ps at the slow
-corner and 309.7 ps at the fast corner. The insertion over all levels is
-reported by ``make clock-flat``, and flat_2 measured 801.6 ps at the slow
-corner, over the 595 ps limit, at the slot cache's fill buffer, with a
-skew of 298.9 ps against 100 ps (design review R25). Both figures will
-change when the slot cache's tree is rebuilt, and the controller's clock
-must follow the figures of the final run.
+``clocks`` check; on the final layout (top_route_6, flow's extraction) it
+is 489.6 ps at the slow corner and 303.6 ps at the fast corner, with the
+top's registers from 445.5 to 529.3 ps slow. The insertion over all levels
+is reported by ``make clock-flat``: flat_3 measured 568.1 ps at the slow
+corner and 355.1 ps at the fast corner (limit 595 ps), with a skew of
+94.4 ps and 63.8 ps (limit 100 ps). The controller's clock must follow the
+figures of the final run.
 
 Resets
 ------
