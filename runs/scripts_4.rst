@@ -28,3 +28,6 @@ targets of ``mk/flat.mk`` and ``mk/scripts.mk``. The hierarchical drop
    * - ``make floorplan-figures``
      - PASS
      - channels 10.002 um between the lanes and 11.922 um to the slot cache; utilization 57.0% in the lane, 55.8% in the slot cache, 34.3% in the top
+   * - ``make ir-hier``
+     - PASS
+     - static drop at the typical corner with each whole sign-off run's workload power: lane 0.33% VDD and 0.31% VSS, slot cache 0.45% and 0.39% (1% shares), top 0.80% and 0.81% (2% share); the sums at the partitions at most 0.54% (slot cache, VDD) against 3%

@@ -25,6 +25,7 @@ epv_top,exceptions,14
 epv_top,hold_slack_ns,0.007605
 epv_top,max_delays_ns,1
 epv_top,period_ns,1
+epv_top,power_mw,41.7289
 epv_top,setup_slack_ns,0.00942
 epv_top,synth_cells,20324
 epv_top,timed_endpoints,33422

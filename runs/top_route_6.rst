@@ -134,3 +134,21 @@ timing still fails on the budgets: 263, 102, 91 and 38 partition checks are
 more than 20 ps more optimistic alone than flat (461, 280, 222 and 203 on
 tree12c). What is left is listed, with its cause, in the sign-off pending
 list and the README.
+
+Sign-off
+--------
+
+The whole sign-off run on the third round's database, with the slot
+cache's GDS after its edge vias were taken out (``signoff run
+signoff/epv_top.toml -D variant=tree12d -j 14 --record``, folder
+``build/signoff_full/epv_top``; figures in ``signoff.csv``)::
+
+    figures: ... power_mw=41.729 period_ns=1 setup_slack_ns=0.00942 hold_slack_ns=0.007605 timed_endpoints=33422 exceptions=14 excepted_endpoints=320 max_delays_ns=1
+    SIGNOFF PASS epv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes, DRC (109 windows), LVS, routing, slack in both modes at
+both corners, electrical, clocks, macros, levels and mutants among them. A
+first whole run on the same database (-j 7) passed every check but power,
+IR and levels, which read the slot cache's report while the slot cache's
+own repeated run had emptied its folder; the repeat above ran after that
+run had finished.

@@ -9,24 +9,24 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top routed (top_route_5): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_5.png)
+![epv_top routed (top_route_6): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_6.png)
 
-The design is not signed off. The cipher lane passes: SIGNOFF PASS with
-setup +48.9 ps at the slow corner and hold +7.0 ps at the fast corner
-(lane_route_2). The slot cache passes too: SIGNOFF PASS on its fifth
-route (slot_route_5, slot_route_4 with one timing ECO round), with setup
-+0.7 ps at the slow corner and hold +5.2 ps at the fast corner in the
-sign-off command's whole recorded run. The top's fifth route (top_route_5) splits the clock gates
-whose registers stood in channels far apart, one gate a channel group,
-before the tree: the top's registers now span 86.6 ps at the slow corner
-(153.9 ps before), flat insertion is 574.1 ps (632.4 ps before) and hold is
-met at every corner in both modes. The top still misses setup by 1.1 ps on
-one endpoint and the slew limit on two pins of the `test_mode` net; its
-routing and LVS checks pass, and its whole sign-off run is not finished. Flat timing misses hold by 1.6 to 7.5 ps and flat skew is 129.7 ps
-at the slow corner, set by the slot cache's SRAM clocks. Every known miss
-stands in `signoff/pending` with its figure and cause, and the design
-review's rows R21 to R36 give the open faults. The DIGIT_WIDTH of the lane
-is 16.
+The design is not signed off. Each level passes the sign-off command's
+checks in a whole recorded run on the current RTL: the cipher lane (SIGNOFF
+PASS, setup +48.9 ps at the slow corner and hold +7.0 ps at the fast
+corner, lane_route_2), the slot cache (SIGNOFF PASS, +0.7 ps and +5.2 ps,
+slot_route_5) and the top (SIGNOFF PASS, +9.4 ps and +7.6 ps, top_route_6). The top's sixth route
+adds two ECO rounds on the routed database: the second clears top_route_5's
+setup and `test_mode` slew misses, and the third pads the slot cache's clock
+pin, which brings flat skew within the limit, and repairs hold to a 15 ps
+margin, which brings flat hold above zero. The project's own flat timing
+check still fails: flat setup (+0.6 ps) and hold (+6.3 ps) are met and flat
+insertion (568.1 ps) and skew (94.4 ps) pass, but 263 partition checks at
+the slow corner are more than 20 ps more optimistic alone than flat, at the
+lanes' output hold budgets and the slot cache's line-request budgets.
+The hierarchical drop passes (at most 0.54% summed, against 3%). Release 1.0 is not made: one `make signoff` from a clean checkout is longer than a session on this machine allows (see below). Every known miss stands in `signoff/pending`
+with its figure and cause, and the design review's rows R21 to R36 give the
+open faults. The DIGIT_WIDTH of the lane is 16.
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
@@ -51,25 +51,25 @@ are estimates.
 | throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (RTL) | bench `workload`, 6a9739f |
 | cycles a block | at most 10 | 10.00 (RTL) | bench `workload`, 6a9739f |
 | uncontended slot hit | at most 8 cycles | 8 (RTL) | bench `workload`, 6a9739f |
-| setup, slow corner, `cipher_lane` | not negative | +48.9 ps, extracted, sign-off | lane_route_2, 012803f |
-| hold, fast corner, `cipher_lane` | not negative | +7.0 ps, extracted, sign-off | lane_route_2, 012803f |
-| setup and hold, `slot_cache` | not negative | setup +0.7 ps (slow), hold +5.2 ps (fast), extracted, sign-off (SIGNOFF PASS) | slot_route_5, 6a9739f |
-| setup and hold, `epv_top` | not negative | setup -1.1 ps (slow, one endpoint: `page_in_data[115]` to the page-in head, behind a hold delay cell that the ECO put at the pin), hold met at every corner in both modes, extracted, sign-off | top_route_5, 6a9739f |
-| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup +1.8 ps, hold -1.6 ps (slow), -1.9 ps (fast), -7.5 ps (shift, slow); 271 to 512 checks over 20 ps at each mode and corner, most at the slot cache's line request outputs (final databases, extracted) | top_route_5, slot_route_5 |
-| clock insertion delay, flat | at most 595 ps | 574.1 ps slow (the page-in steering's lane data registers), 355.1 ps fast; slot cache alone 214.9 ps mean, latest register 247.3 ps (flow's extraction) | top_route_5, slot_route_5 |
-| clock skew, flat | at most 100 ps | 129.7 ps slow (the slot cache's SRAM clock pins at 444.4 ps; the registers alone span 103.9 ps), 76.5 ps fast | top_route_5, slot_route_5 |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.338% and slot cache 0.33% VDD and 0.40% VSS fed at the top's via landings, top 1.11% (sign-off); sums 0.34% at the lanes and 1.05% at the slot cache (workload power, earlier databases) | lane_route_2, slot_route_3, top_route_2, scripts_2 |
-| SLVT share | at most 35% of cells | 19.6% over the design (lane 24.3%, slot cache 11.6%, top 7.8%) | top_route_5, scripts_3 |
+| setup, slow corner, `cipher_lane` | not negative | +48.9 ps, extracted, sign-off (SIGNOFF PASS, whole run repeated on the current RTL) | lane_route_2, 6a9739f |
+| hold, fast corner, `cipher_lane` | not negative | +7.0 ps, extracted, sign-off | lane_route_2, 6a9739f |
+| setup and hold, `slot_cache` | not negative | setup +0.7 ps (slow), hold +5.2 ps (fast), extracted, sign-off (SIGNOFF PASS, repeated after the edge vias were taken out) | slot_route_5, 6a9739f |
+| setup and hold, `epv_top` | not negative | setup +9.4 ps (slow), hold +7.6 ps (fast), extracted, sign-off; met in both modes at every corner | top_route_6, 6a9739f |
+| flat setup and hold, slow and fast | not negative, partition within 20 ps of flat | setup +0.6 ps, hold +6.3 ps (fast) and +14.6 ps (slow), met in both modes; 263, 102, 91 and 38 checks over 20 ps (func slow, func fast, shift slow, shift fast), at the lanes' output hold budgets and the slot cache's line-request budgets (final databases, extracted) | flat_3: top_route_6, slot_route_5, lane_route_2 |
+| clock insertion delay, flat | at most 595 ps | 568.1 ps slow, 355.1 ps fast; slot cache alone 214.9 ps mean, latest register 247.3 ps (flow's extraction) | flat_3, slot_route_5 |
+| clock skew, flat | at most 100 ps | 94.4 ps slow, 63.8 ps fast (129.7 ps slow on top_route_5; the slot cache's clock pin is now padded by 49.9 ps) | flat_3, top_route_6 |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.33%, slot cache 0.45%, top 0.80% (VDD; VSS 0.31%, 0.39%, 0.81%), sums at the partitions at most 0.54%, with the whole sign-off runs' workload power; each level's own sign-off `ir` check passes | scripts_4: lane_route_2, slot_route_5, top_route_6 |
+| SLVT share | at most 35% of cells | 19.4% over the design (lane 24.3%, slot cache 11.6%, top 7.4%) | top_route_6, scripts_4 |
 | outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | top_route_2 |
 | utilization, lane | 52% | 52% of the core synthesized, 57.0% routed | lane_route_2, scripts_2 |
 | utilization, slot cache | 52% | 43.8% synthesized with the expected hold buffers (sized by its macros, design review R35), 55.8% routed | slot_route_3, slot_route_5 |
-| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (final databases) | top_route_5, scripts_3 |
+| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (final databases) | top_route_6, scripts_4 |
 | cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,605, 13,468, 20,936 | lane_place_1, slot_place_1, top_place_1 |
 | line and branch coverage | 90% each | passed at every level | sign-off `coverage` in CI |
 | mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 | sign-off `mutants`, CI trial on 542aab0 |
-| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_5, scripts_3 |
+| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_6, scripts_4 |
 | control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state` in CI |
-| routing, DRC, LVS | clean | lane clean; slot cache and top 0 router markers; routing rules and LVS pass in the sign-off command at both; slot cache DRC passes (SIGNOFF PASS), top DRC not yet finished | lane_route_2, slot_route_5, top_route_5 |
+| routing, DRC, LVS | clean | 0 router markers at every level; routing rules, DRC and LVS pass in the sign-off command at every level (the slot cache's 18 supply vias at two SRAM pin edges taken out after the top's DRC found 8 M4 spacing edges there) | lane_route_2, slot_route_5, top_route_6 |
 
 ## Build and test
 
@@ -83,15 +83,21 @@ level, the cipher lane's flow through global placement with its checks, the
 early sign-off of each level, every run of the top-level bench with the
 reset and lock-release runs, the slot cache's unit benches, the four-state
 reset simulation, and the self-tests of the floorplan, pin table,
-four-state and flat-timing scripts. On a clean clone it took 58 minutes
-on 15 cores with four groups; each partition's sign-off group now runs on
-its own, and a trial on a loaded machine with fewer jobs passed 15 of 15 in
-about 64 minutes. That is above the 20 minutes aimed at: the sign-off
-groups and the bench's own build compile the top-level bench side by side.
+four-state and flat-timing scripts. CI on the landing of 9ad388c passed in
+1,952 s (33 minutes) on 15 cores with five groups. That is above the 20
+minutes aimed at: the sign-off groups and the bench's own build compile the
+top-level bench side by side.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, writes the
 partitions' views for the top, and then runs the whole sign-off command at
-each level and the project's own scripts. It takes hours.
+each level and the project's own scripts. From a clean checkout the chain
+is longer than one eight-hour session on this machine: on the runs of this
+layout pass the slot cache's route with its ECO round took about 2 hours,
+the top's about 2 hours after the slot cache's views, and the top's whole
+sign-off run 40 to 85 minutes, after synthesis, placement and trees at each
+level (top_route_6, slot_route_5). The figures in the table come from the
+final databases of those runs, each level's whole sign-off run recorded in
+`runs/signoff.csv`, not from one clean `make signoff`.
 
 | command | what it does |
 |---|---|
@@ -103,7 +109,7 @@ each level and the project's own scripts. It takes hours.
 | `make four-state` | four-state reset simulation of the whole RTL in Icarus |
 | `make model` | the Murphi protocol models with rumur (outside CI) |
 | `make lane-final`, `make slot-final`, `make top-final` | each level to GDS (`-place`, `-cts`, `-route` stop earlier) |
-| `make slot-eco`, `make top-eco` | one timing ECO round on a routed database: repair and an incremental global route in one session, the stock detailed route in sessions of their own, then threshold swaps for pins left over the slew limit; the route step ends with it |
+| `make slot-eco`, `make top-eco` | one timing ECO round on a routed database: repair and an incremental global route in one session, the stock detailed route in sessions of their own, then threshold swaps for pins left over the slew limit; the route step ends with it. The top's round first makes its own edits (`flow/epv_top/eco_edits.tcl`: the reset synchronizer's delay cell, the slot cache's clock pad), and the slot cache's ends by taking out supply vias too close to a signal wire on M4 (`make slot-edge-vias`) |
 | `make lane-views`, `make slot-views` | a partition's LEF and Liberty for the top, one corner a session |
 | `make lane-early`, `make slot-early`, `make top-early` | `signoff run --early` on the placed level |
 | `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
