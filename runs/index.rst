@@ -263,5 +263,6 @@ on their typical-only views and are estimates.
      - flat_3.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
-drop of the levels together) are recorded in scripts_1.rst, and on the final
-databases in scripts_2.rst.
+drop of the levels together) are recorded in scripts_1.rst, on the second
+layout pass's final databases in scripts_2.rst, on top_route_5 in
+scripts_3.rst and on top_route_6 in scripts_4.rst.

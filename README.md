@@ -11,22 +11,24 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 
 ![epv_top routed (top_route_6): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_6.png)
 
-The design is not signed off. Each level passes the sign-off command's
-checks in a whole recorded run on the current RTL: the cipher lane (SIGNOFF
-PASS, setup +48.9 ps at the slow corner and hold +7.0 ps at the fast
-corner, lane_route_2), the slot cache (SIGNOFF PASS, +0.7 ps and +5.2 ps,
-slot_route_5) and the top (SIGNOFF PASS, +9.4 ps and +7.6 ps, top_route_6). The top's sixth route
-adds two ECO rounds on the routed database: the second clears top_route_5's
-setup and `test_mode` slew misses, and the third pads the slot cache's clock
-pin, which brings flat skew within the limit, and repairs hold to a 15 ps
-margin, which brings flat hold above zero. The project's own flat timing
+Each level is signed off: SIGNOFF PASS from the sign-off command in a whole
+recorded run on the current RTL, for the cipher lane (setup +48.9 ps at the
+slow corner and hold +7.0 ps at the fast corner, lane_route_2), the slot
+cache (+0.7 ps and +5.2 ps, slot_route_5) and the top (+9.4 ps and +7.6 ps,
+top_route_6). The top's sixth route adds two ECO rounds on the routed
+database: the second clears top_route_5's setup and `test_mode` slew misses,
+and the third pads the slot cache's clock pin, which brings flat skew within
+the limit, and repairs hold to a 15 ps margin, which brings flat hold above
+zero. The design as a whole is not closed. The project's own flat timing
 check still fails: flat setup (+0.6 ps) and hold (+6.3 ps) are met and flat
 insertion (568.1 ps) and skew (94.4 ps) pass, but 263 partition checks at
 the slow corner are more than 20 ps more optimistic alone than flat, at the
-lanes' output hold budgets and the slot cache's line-request budgets.
-The hierarchical drop passes (at most 0.54% summed, against 3%). Release 1.0 is not made: one `make signoff` from a clean checkout is longer than a session on this machine allows (see below). Every known miss stands in `signoff/pending`
-with its figure and cause, and the design review's rows R21 to R36 give the
-open faults. The DIGIT_WIDTH of the lane is 16.
+lanes' output hold budgets and the slot cache's line-request budgets. The
+hierarchical drop passes (at most 0.54% summed, against 3%). Release 1.0 is
+not made: one `make signoff` from a clean checkout is longer than a session
+on this machine allows (see Build and test). Every known miss stands in
+`signoff/pending` with its figure and cause, and the design review's rows
+R21 to R36 give the open faults. The DIGIT_WIDTH of the lane is 16.
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
@@ -66,7 +68,7 @@ are estimates.
 | plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (final databases) | top_route_6, scripts_4 |
 | cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,605, 13,468, 20,936 | lane_place_1, slot_place_1, top_place_1 |
 | line and branch coverage | 90% each | passed at every level | sign-off `coverage` in CI |
-| mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 | sign-off `mutants`, CI trial on 542aab0 |
+| mutants caught | 26 of 30, and 14 of 20 in control | `cipher_lane` 28 and 15, `epv_top` 27 and 18, `slot_cache` 27 and 18 (the lane's seven survivors have no directed run yet, see `signoff/pending`) | sign-off `mutants` in the whole runs of lane_route_2, slot_route_5 and top_route_6 |
 | scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains, every chain shifts clean on the final netlists (the slot cache's 3,496 flops by clock gate group) | top_route_6, scripts_4 |
 | control outputs after reset | none unknown | none unknown (Icarus, four-state) | `make four-state` in CI |
 | routing, DRC, LVS | clean | 0 router markers at every level; routing rules, DRC and LVS pass in the sign-off command at every level (the slot cache's 18 supply vias at two SRAM pin edges taken out after the top's DRC found 8 M4 spacing edges there) | lane_route_2, slot_route_5, top_route_6 |
