@@ -54,21 +54,9 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) slot-eco
 
-# one timing ECO round on the routed database: the repair session (flow/common/eco.tcl) saves a new
-# global route, the stock detailed-route, fill and route steps replace 5_route.odb, and drivers of
-# pins that the route left over the slew limit take a faster threshold (flow/common/eco_vt.tcl)
+# timing ECO rounds on the routed database until the flow's check is met (eco_rounds, flow_common.mk)
 slot-eco:
-	$(if $(filter 1,$(ECO_INCREMENTAL)),$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SPEF=$(SLOT_RESULTS)/5_route_eco_in.spef)
-	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		$(if $(filter 1,$(ECO_INCREMENTAL)),ECO_SPEF=$(SLOT_RESULTS)/5_route_eco_in.spef) \
-		$(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
-	@grep -E 'FLW-096[0-2]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_4_eco.log
-	$(SLOT_TIMED) $(SLOT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt
-	@grep -E 'FLW-096[3-8]' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_5_vt.log
-	$(SLOT_TIMED) $(SLOT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply
-	@grep -E 'FLW-09(69|74)' $(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT)/5_6_vt_apply.log
+	$(call eco_rounds,$(SLOT_TIMED),$(SLOT_ORFS),$(SLOT_RESULTS),$(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT))
 	$(MAKE) slot-edge-vias
 
 # supply vias whose M4 landing ends under 40 nm from a signal wire on its track, at the SRAMs' pin

@@ -57,21 +57,9 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) top-eco
 
-# one timing ECO round on the routed database: the repair session (flow/common/eco.tcl) saves a new
-# global route, the stock detailed-route, fill and route steps replace 5_route.odb, and drivers of
-# pins that the route left over the slew limit take a faster threshold (flow/common/eco_vt.tcl)
+# timing ECO rounds on the routed database until the flow's check is met (eco_rounds, flow_common.mk)
 top-eco:
-	$(if $(filter 1,$(ECO_INCREMENTAL)),$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SPEF=$(TOP_RESULTS)/5_route_eco_in.spef)
-	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		$(if $(filter 1,$(ECO_INCREMENTAL)),ECO_SPEF=$(TOP_RESULTS)/5_route_eco_in.spef) \
-		$(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
-	@grep -E 'FLW-09(6[0-2]|7[2-7])' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_4_eco.log
-	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt
-	@grep -E 'FLW-096[3-8]' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_5_vt.log
-	$(TOP_TIMED) $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply
-	@grep -E 'FLW-09(69|74)' $(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT)/5_6_vt_apply.log
+	$(call eco_rounds,$(TOP_TIMED),$(TOP_ORFS),$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT))
 
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) top-route

@@ -1,15 +1,25 @@
-# timing ECO on the routed database, the first of two sessions
+# timing ECO on the routed database, the first of the round's sessions
 #
-# One round: extracted parasitics, repair of slew, setup and hold, legalisation of the new and resized
-# cells only, and an incremental global route. The database is then saved as the global route's
-# (5_1_grt.odb), so that the stock detailed-route, fill and route steps run again in sessions of their
-# own. No session that writes a routed database may extract first: the extractor re-encodes every wire
-# without the router's patch shapes (0 against 4,553 in the stock step), and the sign-off command's
-# rule checks failed by the thousand (slot_route_4). With ECO_SPEF, the parasitics come from a session
-# of their own (eco_extract.tcl) and only the touched nets lose their wires, so the detailed route is
-# incremental and every other net keeps the wire that was extracted. Without it, the round extracts
-# here and every signal wire is taken out and routed again from its guides. The round's input is kept
-# as 5_route_eco_in.odb, and the global route that it replaces as 5_1_grt_eco_in.odb.
+# One round: extracted parasitics, a global route of its own, repair of slew, setup and hold,
+# legalisation of the new and resized cells only, and an incremental global route. The database is then
+# saved as the global route's (5_1_grt.odb), so that the stock detailed-route, fill and route steps run
+# again in sessions of their own. No session that writes a routed database may extract first: the
+# extractor re-encodes every wire without the router's patch shapes (0 against 4,553 in the stock
+# step), and the sign-off command's rule checks failed by the thousand (slot_route_4). With ECO_SPEF,
+# the parasitics come from a session of their own (eco_extract.tcl) and only the touched nets lose
+# their wires, so the detailed route is incremental and every other net keeps the wire that was
+# extracted. Without it, the round extracts here and every signal wire is taken out and routed again
+# from its guides. The round's input is kept as 5_route_eco_in.odb, and the global route that it
+# replaces as 5_1_grt_eco_in.odb.
+#
+# The repair reads the extracted parasitics on every net it leaves alone, and the global route's on
+# the nets it makes or changes. With no estimate set, the timer gave those nets none at all
+# (EST-0027, "using wire load models"): on clean_1's slot cache the repair claimed -32.4 to +10.3 ps
+# from five threshold swaps and three resizes, and the route gave back -30.9 ps. The placement's
+# estimate is no better there, since the detailed route detours: the OA33 to OR3 net on that path has
+# 30.1 fF extracted, 7.5 fF by placement and 25.8 fF by global route. The guides that the routed
+# database keeps miss pins on nets that the stage before changed (EST-0026, and RSZ-0074 in a third
+# round), so the round routes globally afresh before it estimates.
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_eco_in.odb
 file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_eco_in.odb
@@ -19,17 +29,6 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
-}
 
 proc summary {label} {
   set slews [sta::max_slew_violation_count]
@@ -42,14 +41,13 @@ if {[env_var_exists_and_non_empty ECO_SPEF]} {
   if {![file readable $::env(ECO_SPEF)]} {
     utl::error FLW 976 "eco: no parasitics at $::env(ECO_SPEF)"
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
+  set spef $::env(ECO_SPEF)
 } else {
-  extract 5_route_eco_in
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_route_eco_in.spef
+  write_spef $spef
 }
-summary before
-
 # every signal net's pins and every cell's master, to count what the repair touches
 proc net_pins {net} {
   set pins {}
@@ -75,13 +73,28 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
-# a level's own edits that the repair below cannot see (ECO_EDITS_TCL), inside the incremental route so
-# that their new nets are routed: made before it, the cfg_clk synchronizer's new net of a second round
-# got no guide and the detailed router stopped (tree12b)
+# the global route of every net that the check's session made (ECO_GUIDES, eco_extract.tcl); nets that
+# keep their wires ignore their guides
+if {[env_var_exists_and_non_empty ECO_GUIDES]} {
+  read_guides $::env(ECO_GUIDES)
+}
+# a level's own edits that the repair below cannot see (ECO_EDITS_TCL), made once the global route is
+# read, so that their new nets are routed with the repair's by the incremental route below
 if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   source $::env(ECO_EDITS_TCL)
 }
+estimate_parasitics -global_routing
+summary "global route's parasitics"
+# the extracted parasitics replace the estimates on every net that has them; the edits' new nets keep
+# the global route's
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+if {![env_var_exists_and_non_empty ECO_SPEF]} {
+  file delete $spef
+}
+summary before
+
 set_dont_use $::env(DONT_USE_CELLS)
 # a second round may ask for margins against the new route's changes (ECO_SETUP_MARGIN in ps,
 # ECO_SLEW_MARGIN in percent)
@@ -117,6 +130,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 if {[info exists ::env(ECO_FREE_CELLS)]} {
   set_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
 }
+
+summary "after repair, extracted and on the global route where touched"
+# the repair runs outside an incremental route, as in the top's global route stage (inside one it stops
+# at EST-0104); the nets that it and the legalisation touch are routed again in one
+global_route -start_incremental
 
 # only the new and resized cells move
 set locked {}
@@ -160,8 +178,6 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "eco: $added cells added, $resized resized, $touched nets with new pins"
 
 global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-summary "after repair, on the global route"
 # nets whose pins changed, or that reach a new, resized or moved cell
 set rerouted {}
 foreach inst [$block getInsts] {

@@ -86,6 +86,8 @@ export ECO_SLEW_MARGIN ?= 10
 # repair's buffer limit (RSZ-0060 after 3,169 buffers)
 export ECO_HOLD_MARGIN ?= 15
 export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
+# the reserves of the global route that each ECO round makes afresh
+export ECO_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tcl
 # held low in functional mode, but its net still needs repeaters for its slew
 export ECO_SLEW_PORTS = test_mode
 

@@ -1,28 +1,42 @@
 # the top's own ECO edits, ahead of the repair (ECO_EDITS_TCL)
 #
-# In shift mode test_mode passes cfg_rst_n straight to the cfg_clk registers, so the shift SDC times
-# the pin as a cfg_clk input, and its removal check at the reset synchronizer's own two flops missed
-# by 27.3 ps at the slow corner and 20.5 ps at the fast one (top_route_4). The functional SDC, which
-# the repair reads, drops the reset pins' hold side, so the repair cannot see it. One HB4xp67
-# (about 70 ps slow, 35 ps fast) goes between the input buffer and the two flops' reset pins; the
-# pin's other load, the test_mode bypass, keeps its wire.
-set sync_pins {u_cfg_reset.stage1$_DFF_PN0_/RESETN u_cfg_reset.stage2$_DFF_PN0_/RESETN}
-if {[llength [get_pins $sync_pins]] != 2} {
-  utl::error FLW 970 "eco: the cfg_clk reset synchronizer's reset pins are not found"
+# Reset synchronizers. In shift mode test_mode passes each reset pin straight to its domain's registers,
+# so the shift SDC times the pin as an input of that clock, and the removal check at the synchronizer's
+# own two flops misses where the pin reaches them before their clock: cfg_rst_n by 27.3 ps slow and
+# 20.5 ps fast (top_route_4), rst_n by 6.7 ps slow and 13.4 ps fast (clean_1). The functional SDC, which
+# the repair reads, drops the reset pins' hold side, so the repair cannot see it. Each flop's reset pin
+# gets an HB4xp67 of its own (about 70 ps slow, 35 ps fast), placed at the flop; the pin's other load,
+# the test_mode bypass, keeps its wire. One cell for both flops drove the wire between them: the
+# cfg_clk synchronizer's flops lay 94 um apart on clean_1, and its reset pins saw 364 ps of slew
+# against the 320 ps limit. A later round finds each pin already behind its cell (insert_buffer
+# numbers the names that it is given, so the cell is found as the pin's driver).
+proc delay_reset_pin {pin_name prefix} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 970 "eco: reset synchronizer pin $pin_name is not found"
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {[string match ${prefix}* [get_full_name $driver]]} {
+    utl::info FLW 973 "eco: $pin_name is already behind [get_full_name $driver]"
+    return
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [$inst getBBox]
+  set block [ord::get_db_block]
+  set x [expr {[$block dbuToMicrons [$box xMin]]}]
+  set y [expr {[$block dbuToMicrons [$box yMin]]}]
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins $pin_name \
+    -location [list $x $y] -buffer_name $prefix -net_name ${prefix}_net
+  utl::info FLW 972 "eco: HB4xp67 inserted ahead of $pin_name"
 }
-# insert_buffer appends a number to the names that it is given, so an earlier round's cell is found as
-# the driver of the flops' net (a second round on top_route_5 inserted a second one by name)
-set sync_net [get_nets -of_objects [get_pins [lindex $sync_pins 0]]]
-if {[get_full_name $sync_net] ne [get_full_name [get_nets -of_objects [get_pins [lindex $sync_pins 1]]]]} {
-  utl::error FLW 971 "eco: the reset synchronizer's flops are not on one net"
-}
-set sync_driver [get_cells -of_objects [get_pins -of_objects $sync_net -filter "direction == output"]]
-if {[string match eco_cfg_reset_delay* [get_full_name $sync_driver]]} {
-  utl::info FLW 973 "eco: the cfg_clk reset synchronizer is already behind [get_full_name $sync_driver]"
-} else {
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name $sync_net] -load_pins $sync_pins \
-    -buffer_name eco_cfg_reset_delay -net_name eco_cfg_reset_delayed
-  utl::info FLW 972 "eco: HB4xp67 inserted between [get_full_name $sync_net] and the cfg_clk reset synchronizer"
+foreach {pin_name prefix} {
+  u_cfg_reset.stage1$_DFF_PN0_/RESETN eco_cfg_reset_delay1_
+  u_cfg_reset.stage2$_DFF_PN0_/RESETN eco_cfg_reset_delay2_
+  u_clk_reset.stage1$_DFF_PN0_/RESETN eco_clk_reset_delay1_
+  u_clk_reset.stage2$_DFF_PN0_/RESETN eco_clk_reset_delay2_
+} {
+  delay_reset_pin $pin_name $prefix
 }
 
 # The slot cache's clock pin is padded by about 50 ps at the slow corner (27 ps fast). The branches are
