@@ -28,14 +28,13 @@ define eco_rounds
 	rm -f $(3)/5_route_eco_status.txt
 	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
-	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt ECO_GUIDES=$(3)/5_route_eco_in.guide \
-	    > /dev/null \
+	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt > /dev/null \
 	    || { tail -5 $(4)/5_4_eco_check_$$round.log; exit 1; }; \
 	  echo "eco check $$round: $$(cat $(3)/5_route_eco_status.txt)"; \
 	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(ECO_ROUNDS) ]; then break; fi; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_GUIDES=$(3)/5_route_eco_in.guide > /dev/null || { tail -5 $(4)/5_4_eco_$$round.log; exit 1; }; \
-	  grep -E 'FLW-09(6[0-2]|7[2-7])' $(4)/5_4_eco_$$round.log; \
+	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null || { tail -5 $(4)/5_4_eco_$$round.log; exit 1; }; \
+	  grep -E 'FLW-09(5[7-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \
 	  $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null \
 	    || { tail -5 $(4)/5_2_route.log; exit 1; }; \
 	  grep 'Number of violations' $(4)/5_2_route.log | tail -1; \
@@ -46,5 +45,5 @@ define eco_rounds
 	    || { tail -5 $(4)/5_6_vt_apply_$$round.log; exit 1; }; \
 	  grep -E 'FLW-09(69|74)' $(4)/5_6_vt_apply_$$round.log; \
 	done
-	rm -f $(3)/5_route_eco_in.spef $(3)/5_route_eco_in.guide
+	rm -f $(3)/5_route_eco_in.spef
 endef

@@ -12,14 +12,17 @@
 # from its guides. The round's input is kept as 5_route_eco_in.odb, and the global route that it
 # replaces as 5_1_grt_eco_in.odb.
 #
-# The repair reads the extracted parasitics on every net it leaves alone, and the global route's on
-# the nets it makes or changes. With no estimate set, the timer gave those nets none at all
-# (EST-0027, "using wire load models"): on clean_1's slot cache the repair claimed -32.4 to +10.3 ps
-# from five threshold swaps and three resizes, and the route gave back -30.9 ps. The placement's
-# estimate is no better there, since the detailed route detours: the OA33 to OR3 net on that path has
-# 30.1 fF extracted, 7.5 fF by placement and 25.8 fF by global route. The guides that the routed
-# database keeps miss pins on nets that the stage before changed (EST-0026, and RSZ-0074 in a third
-# round), so the round routes globally afresh before it estimates.
+# The repair reads the extracted parasitics on every net it leaves alone, and the placement's estimate,
+# scaled to this route, on the nets it makes or changes. With no estimate set, the timer gave those nets
+# none at all (EST-0027, "using wire load models"): on clean_1's slot cache the repair claimed -32.4 to
+# +10.3 ps from five threshold swaps and three resizes, and the route gave back -30.9 ps. The global
+# route's estimate cannot stand in: the routed database's guides miss pins on nets that earlier steps
+# changed, and a guide file of a fresh global route read back misses them too, so the repair stops
+# building its trees (RSZ-0074). Over clean_1's slot cache the extracted wire capacitance is 1.18 times
+# the placement's estimate (median 1.08), so each round scales the signal wire's resistance and
+# capacitance by its own ratio; a detoured net is still seen short (the OA33 to OR3 net on that path:
+# 30.1 fF extracted, 7.5 fF by placement), which the extraction of the next round shows, and each later
+# round asks a wider setup margin (ECO_SETUP_MARGIN_STEP).
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_eco_in.odb
 file copy -force $::env(RESULTS_DIR)/5_1_grt.odb $::env(RESULTS_DIR)/5_1_grt_eco_in.odb
@@ -73,32 +76,87 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-# the global route of every net that the check's session made (ECO_GUIDES, eco_extract.tcl); nets that
-# keep their wires ignore their guides
-if {[env_var_exists_and_non_empty ECO_GUIDES]} {
-  read_guides $::env(ECO_GUIDES)
-}
-# a level's own edits that the repair below cannot see (ECO_EDITS_TCL), made once the global route is
-# read, so that their new nets are routed with the repair's by the incremental route below
+# The incremental route starts before anything changes, so that the edits' and the repair's new and
+# changed nets are all routed when it ends: started after them, it left the saved database with no
+# guides at all (the detailed route stopped at "Global routing failed").
+global_route -start_incremental
+# a level's own edits that the repair below cannot see (ECO_EDITS_TCL)
 if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   source $::env(ECO_EDITS_TCL)
 }
-estimate_parasitics -global_routing
-summary "global route's parasitics"
-# the extracted parasitics replace the estimates on every net that has them; the edits' new nets keep
-# the global route's
+# the placement's estimate of every net, then the extracted parasitics, the ratio of their signal wire
+# capacitance, and the signal wire's resistance and capacitance scaled by it for the nets that the repair
+# makes or changes; the extracted parasitics are then read again, since a change of the wire's values may
+# let the estimator replace them
+set scene [sta::find_scene slow]
+estimate_parasitics -placement
+set estimated {}
+foreach net [get_nets -hierarchical *] {
+  dict set estimated [get_full_name $net] [sta::Net_wire_capacitance $net $scene max]
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
+}
+set sum_estimated 0.0
+set sum_extracted 0.0
+foreach net [get_nets -hierarchical *] {
+  set name [get_full_name $net]
+  set extracted [sta::Net_wire_capacitance $net $scene max]
+  if {[dict exists $estimated $name] && [dict get $estimated $name] > 0 && $extracted > 0} {
+    set sum_estimated [expr {$sum_estimated + [dict get $estimated $name]}]
+    set sum_extracted [expr {$sum_extracted + $extracted}]
+  }
+}
+if {$sum_estimated <= 0} {
+  utl::error FLW 959 "eco: no net has both an estimate and extracted parasitics"
+}
+set scale [expr {max(1.0, $sum_extracted / $sum_estimated)}]
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [read $stream]
+close $stream
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> wire_r wire_c]} {
+  utl::error FLW 959 "eco: the platform's signal wire values are not found in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {$wire_r * $scale}] -capacitance [expr {$wire_c * $scale}]
+utl::info FLW 957 [format "eco: extracted signal wire capacitance %.1f pF against %.1f pF estimated, wire values scaled by %.3f" \
+  [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}] $scale]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+summary before
+# a level's limits on its tree (ECO_CLOCK_SLEW, ECO_PORT_SKEW), mended before the timing repair so that
+# it sees the clock as it will be; the estimator then takes every net again and the extracted
+# parasitics are read back, since a cell changed after them left the repair at EST-0104 ("inconsistent
+# parasitics state")
+set clock_resized 0
+set port_removed {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
+  source $::env(PROJECT_ROOT)/flow/common/eco_clock_slew.tcl
+}
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  source $::env(PROJECT_ROOT)/flow/common/eco_port_skew.tcl
+}
+if {$clock_resized || [llength $port_removed]} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  summary "after the tree's changes"
 }
 if {![env_var_exists_and_non_empty ECO_SPEF]} {
   file delete $spef
 }
-summary before
 
 set_dont_use $::env(DONT_USE_CELLS)
 # a second round may ask for margins against the new route's changes (ECO_SETUP_MARGIN in ps,
 # ECO_SLEW_MARGIN in percent)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# each round after the first (ECO_ROUND) asks ECO_SETUP_MARGIN_STEP ps more, against the estimate's
+# short view of the detoured nets that it touches
+if {[env_var_exists_and_non_empty ECO_ROUND] && [env_var_exists_and_non_empty ECO_SETUP_MARGIN_STEP]} {
+  set setup_margin [expr {$setup_margin + $::env(ECO_SETUP_MARGIN_STEP) * ($::env(ECO_ROUND) - 1)}]
+}
+utl::info FLW 958 "eco: setup margin $setup_margin ps"
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 # Pins that the functional SDC holds by case analysis carry constants, and the slew repair leaves their
 # nets alone; the top's test_mode pin drives its eight loads across the die with no repeater (395 ps of
@@ -131,10 +189,7 @@ if {[info exists ::env(ECO_FREE_CELLS)]} {
   set_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
 }
 
-summary "after repair, extracted and on the global route where touched"
-# the repair runs outside an incremental route, as in the top's global route stage (inside one it stops
-# at EST-0104); the nets that it and the legalisation touch are routed again in one
-global_route -start_incremental
+summary "after repair, extracted and estimated where touched"
 
 # only the new and resized cells move
 set locked {}

@@ -77,6 +77,8 @@ export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
 # margins against the change that the detailed route makes to the repaired paths: with none, the slot
 # cache's -25.1 ps of setup came back at -6.1 ps after its route (eco5)
 export ECO_SETUP_MARGIN ?= 10
+# and 10 ps more in each later round, against the estimate's short view of detoured nets (eco.tcl)
+export ECO_SETUP_MARGIN_STEP ?= 10
 export ECO_SLEW_MARGIN ?= 10
 # The top's port budgets count from the mean arrival over the top's own registers, which stood 20.6 ps
 # (slow) and 13.6 ps (fast) after the flat mean over every level's (top_route_5): with the slot cache's
@@ -88,6 +90,13 @@ export ECO_HOLD_MARGIN ?= 15
 export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
 # the reserves of the global route that each ECO round makes afresh
 export ECO_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tcl
+# the sign-off command's 60 ps of clock slew at the typical corner, taken at the slow corner: 61.4 ps
+# typical stood at 70.7 ps slow on clean_1, so 62 ps slow keeps the typical corner near 54 ps
+export ECO_CLOCK_SLEW ?= 62
+# the sign-off command's 50 ps between a port register's clock and the clock's mean, with 5 ps to spare
+# (eco_port_skew.tcl): clean_1's first route had none over 45 ps, its route after a round that routed
+# every net again 51 over 50 ps
+export ECO_PORT_SKEW ?= 45
 # held low in functional mode, but its net still needs repeaters for its slew
 export ECO_SLEW_PORTS = test_mode
 

@@ -61,6 +61,8 @@ export ECO_FREE_CELLS = HB*xp67_ASAP7_75t_*
 # margins against the change that the detailed route makes to the repaired paths: with none, the slot
 # cache's -25.1 ps of setup came back at -6.1 ps after its route (eco5)
 export ECO_SETUP_MARGIN ?= 10
+# and 10 ps more in each later round, against the estimate's short view of detoured nets (eco.tcl)
+export ECO_SETUP_MARGIN_STEP ?= 10
 export ECO_SLEW_MARGIN ?= 10
 # the routing layers and reserves of the global route that each ECO round makes afresh
 export ECO_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/route_layers.tcl
