@@ -255,13 +255,24 @@ foreach net [$block getNets] {
   }
 }
 
+# With ECO_SPEF, the wires that stay are those of every net the round left alone (ECO_WIRES_KEPT
+# "untouched", the default), or of the clock nets it left alone ("clocks"): on the top, with 3,032 nets
+# routed again among the kept wires of all the others, the detailed router found no access point on
+# the scan enable pins of two registers that the round had not touched (DRT-1231), while every signal
+# wire routed again left clean_1's clock routes 5.7 ps over the port skew limit and 1.4 ps over the
+# clock slew limit.
 set destroyed 0
 set keep_wires [env_var_exists_and_non_empty ECO_SPEF]
+set kept_kind [expr {[env_var_exists_and_non_empty ECO_WIRES_KEPT] ? $::env(ECO_WIRES_KEPT) : "untouched"}]
+if {$kept_kind ni {untouched clocks}} {
+  utl::error FLW 959 "eco: ECO_WIRES_KEPT is $kept_kind, not untouched or clocks"
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {$keep_wires && ![dict exists $rerouted [$net getName]]} {
+  if {$keep_wires && ![dict exists $rerouted [$net getName]]
+      && ($kept_kind eq "untouched" || [$net getSigType] eq "CLOCK")} {
     continue
   }
   odb::dbWire_destroy [$net getWire]

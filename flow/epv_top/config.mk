@@ -97,6 +97,8 @@ export ECO_CLOCK_SLEW ?= 62
 # (eco_port_skew.tcl): clean_1's first route had none over 45 ps, its route after a round that routed
 # every net again 51 over 50 ps
 export ECO_PORT_SKEW ?= 45
+# an ECO round routes every signal net again around the kept clock wires (eco.tcl)
+export ECO_WIRES_KEPT ?= clocks
 # held low in functional mode, but its net still needs repeaters for its slew
 export ECO_SLEW_PORTS = test_mode
 
