@@ -34,7 +34,7 @@ define eco_rounds
 	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(ECO_ROUNDS) ]; then break; fi; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null || { tail -5 $(4)/5_4_eco_$$round.log; exit 1; }; \
-	  grep -E 'FLW-09(5[7-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \
+	  grep -E 'FLW-09(5[2-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \
 	  $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null \
 	    || { tail -5 $(4)/5_2_route.log; exit 1; }; \
 	  grep 'Number of violations' $(4)/5_2_route.log | tail -1; \

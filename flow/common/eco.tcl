@@ -169,11 +169,28 @@ if {[env_var_exists_and_non_empty ECO_SLEW_PORTS]} {
     lappend lifted $port
   }
 }
-repair_design -slew_margin $slew_margin
+# Inside the incremental route the repair builds its buffer trees from the routed database's guides,
+# which miss pins on nets that an earlier round changed: the slot cache's second round stopped there
+# (RSZ-0074, on a net of a write-back register). A timing repair that stops so is run again without
+# buffering; a slew repair that stops so is left to the next round's check.
+proc eco_repair {command args} {
+  if {[catch {$command {*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    if {$command eq "repair_timing"} {
+      utl::warn FLW 952 "eco: $command stopped building a buffer tree from the guides ($message), run again without buffering"
+      repair_timing {*}$args -skip_buffering
+    } else {
+      utl::warn FLW 952 "eco: $command stopped building a buffer tree from the guides ($message); the check of the next round reads what is left"
+    }
+  }
+}
+eco_repair repair_design -slew_margin $slew_margin
 foreach port $lifted {
   set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin $setup_margin -max_passes 2000
+eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 2000
 # The hold delay cells are freed for the hold repair alone: freed for the whole round, slew repair
 # took HB1xp67 as a long-wire repeater (388 ps of slew, -243 ps of setup on the top, eco1).
 if {[info exists ::env(ECO_FREE_CELLS)]} {
@@ -184,10 +201,11 @@ if {[info exists ::env(ECO_FREE_CELLS)]} {
 # every level's registers (498.0 against 477.4 ps slow, 310.3 against 296.7 ps fast, top_route_5), so
 # its port paths' hold is that much smaller flat than alone.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+eco_repair repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 if {[info exists ::env(ECO_FREE_CELLS)]} {
   set_dont_use [get_lib_cells $::env(ECO_FREE_CELLS)]
 }
+source $::env(PROJECT_ROOT)/flow/common/eco_hold_pins.tcl
 
 summary "after repair, extracted and estimated where touched"
 

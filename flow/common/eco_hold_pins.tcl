@@ -1,0 +1,38 @@
+# hold endpoints that the ECO round's hold repair left under 1 ps at the fast corner, each delayed by
+# BUFx2 stages at its own pin while its setup slack allows (sourced by eco.tcl after the repair)
+#
+# On clean_1's slot cache the repair ended each round with the scan input's path to the first register
+# of a chain at -4.9 ps ("Unable to repair all hold checks within margin") and put its buffers
+# elsewhere. The top's tree step does the same for the endpoints that its repair leaves
+# (flow/epv_top/post_cts.tcl); a BUFx2 stage adds about 7 ps at the fast corner.
+set hold_pin_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hold_pin_serial 0
+set hold_pin_fixes {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 1.0] {
+  set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set count [expr {int(ceil((5.0 - $slack) / 7.0))}]
+  if {[get_property $pin slack_max] >= 25.0 * $count + 20.0} {
+    lappend hold_pin_fixes [sta::sta_to_db_pin $pin] $count [get_full_name $pin] $slack
+  } else {
+    utl::warn FLW 953 [format "eco hold: %s at %.1f ps has too little setup slack for %d stages" [get_full_name $pin] $slack $count]
+  }
+}
+foreach {iterm count name slack} $hold_pin_fixes {
+  set net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  $iterm disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    while {[$block findInst eco_hold_stage_[incr hold_pin_serial]] ne "NULL"} {}
+    set inst [odb::dbInst_create $block $hold_pin_master eco_hold_stage_$hold_pin_serial]
+    set output [odb::dbNet_create $block eco_hold_stage_${hold_pin_serial}_out]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+  utl::info FLW 954 [format "eco hold: %s at %.1f ps behind %d BUFx2 stages" $name $slack $count]
+}
+utl::info FLW 955 "eco hold: [expr {[llength $hold_pin_fixes] / 4}] endpoints delayed at their pins"
