@@ -17,21 +17,20 @@ TOP_VIEWS = $(TOP_WORK)/views
 VIEW_SESSION = openroad -exit -no_init -threads $(NUM_CORES) flow/common/write_views.tcl
 
 # ECO rounds on a level's routed database ($(1) the timing wrapper, $(2) the level's flow call, $(3) its
-# results folder, $(4) its log folder). Each round starts with an extraction in a session of its own
+# results folder, $(4) its log folder, $(5) the most rounds). Each round starts with an extraction in a session of its own
 # (flow/common/eco_extract.tcl) and the flow's check on it; a round whose check is met ends the loop.
 # Otherwise the repair session (flow/common/eco.tcl) takes out the wires of the nets it touches, the
 # stock detailed-route, fill and route steps route them again with every other wire kept, and drivers
 # of pins that the route left over the slew limit take a faster threshold (flow/common/eco_vt.tcl).
-# After ECO_ROUNDS repairs the check runs once more, for the record; the sign-off command judges.
-ECO_ROUNDS ?= 3
+# After the last repair the check runs once more, for the record; the sign-off command judges.
 define eco_rounds
 	rm -f $(3)/5_route_eco_status.txt
-	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	for round in $$(seq 1 $$(($(5) + 1))); do \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt > /dev/null \
 	    || { tail -5 $(4)/5_4_eco_check_$$round.log; exit 1; }; \
 	  echo "eco check $$round: $$(cat $(3)/5_route_eco_status.txt)"; \
-	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(ECO_ROUNDS) ]; then break; fi; \
+	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(5) ]; then break; fi; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null || { tail -5 $(4)/5_4_eco_$$round.log; exit 1; }; \
 	  grep -E 'FLW-09(5[2-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \

@@ -55,8 +55,10 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 	$(MAKE) slot-eco
 
 # timing ECO rounds on the routed database until the flow's check is met (eco_rounds, flow_common.mk)
+# at most three rounds, each routing only what it changed
+SLOT_ECO_ROUNDS ?= 3
 slot-eco:
-	$(call eco_rounds,$(SLOT_TIMED),$(SLOT_ORFS),$(SLOT_RESULTS),$(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT))
+	$(call eco_rounds,$(SLOT_TIMED),$(SLOT_ORFS),$(SLOT_RESULTS),$(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT),$(SLOT_ECO_ROUNDS))
 	$(MAKE) slot-edge-vias
 
 # supply vias whose M4 landing ends under 40 nm from a signal wire on its track, at the SRAMs' pin

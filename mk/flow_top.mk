@@ -58,8 +58,11 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) top-eco
 
 # timing ECO rounds on the routed database until the flow's check is met (eco_rounds, flow_common.mk)
+# at most two rounds: each routes every signal net again (ECO_WIRES_KEPT=clocks), about 40 minutes of
+# detailed route at 11 threads (clean_1)
+TOP_ECO_ROUNDS ?= 2
 top-eco:
-	$(call eco_rounds,$(TOP_TIMED),$(TOP_ORFS),$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT))
+	$(call eco_rounds,$(TOP_TIMED),$(TOP_ORFS),$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT),$(TOP_ECO_ROUNDS))
 
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) top-route
