@@ -282,6 +282,16 @@ on their typical-only views and are estimates.
      - 0 router markers
      - no change
      - slot_eco_incremental_1.rst
+   * - eco_rounds_1
+     - ``slot_cache``, ``epv_top``
+     - clean_1's first routes with the repeated ECO rounds: estimates on the touched nets, guides, hold stages at the pins
+     - slot cache -32.4 to -5.9 after one round (flow's extraction)
+     - -627.1 to -26.0
+     - slot cache -5.8 to -4.9 (flow's extraction, fast)
+     - not applicable
+     - slot cache 0 router markers; top DRT-1231 with every untouched wire kept
+     - none
+     - eco_rounds_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second
