@@ -22,26 +22,29 @@ VIEW_SESSION = openroad -exit -no_init -threads $(NUM_CORES) flow/common/write_v
 # Otherwise the repair session (flow/common/eco.tcl) takes out the wires of the nets it touches, the
 # stock detailed-route, fill and route steps route them again with every other wire kept, and drivers
 # of pins that the route left over the slew limit take a faster threshold (flow/common/eco_vt.tcl).
-# After the last repair the check runs once more, for the record; the sign-off command judges.
+# After the last repair the check runs once more, for the record; the sign-off command judges. A round
+# that fails moves the routed database aside (5_route_failed.odb), so that no later target takes it for
+# a finished route: in clean_2 the slot cache's views were written from a round that had stopped.
 define eco_rounds
 	rm -f $(3)/5_route_eco_status.txt
 	for round in $$(seq 1 $$(($(5) + 1))); do \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt > /dev/null \
-	    || { tail -5 $(4)/5_4_eco_check_$$round.log; exit 1; }; \
+	    || { tail -5 $(4)/5_4_eco_check_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  echo "eco check $$round: $$(cat $(3)/5_route_eco_status.txt)"; \
 	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(5) ]; then break; fi; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null || { tail -5 $(4)/5_4_eco_$$round.log; exit 1; }; \
+	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null \
+	    || { tail -5 $(4)/5_4_eco_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  grep -E 'FLW-09(5[2-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \
 	  $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null \
-	    || { tail -5 $(4)/5_2_route.log; exit 1; }; \
+	    || { tail -5 $(4)/5_2_route.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  grep 'Number of violations' $(4)/5_2_route.log | tail -1; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_$$round > /dev/null \
-	    || { tail -5 $(4)/5_5_vt_$$round.log; exit 1; }; \
+	    || { tail -5 $(4)/5_5_vt_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  grep -E 'FLW-096[3-8]' $(4)/5_5_vt_$$round.log; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply_$$round > /dev/null \
-	    || { tail -5 $(4)/5_6_vt_apply_$$round.log; exit 1; }; \
+	    || { tail -5 $(4)/5_6_vt_apply_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  grep -E 'FLW-09(69|74)' $(4)/5_6_vt_apply_$$round.log; \
 	done
 	rm -f $(3)/5_route_eco_in.spef

@@ -172,18 +172,26 @@ if {[env_var_exists_and_non_empty ECO_SLEW_PORTS]} {
 # Inside the incremental route the repair builds its buffer trees from the routed database's guides,
 # which miss pins on nets that an earlier round changed: the slot cache's second round stopped there
 # (RSZ-0074, on a net of a write-back register). A timing repair that stops so is run again without
-# buffering; a slew repair that stops so is left to the next round's check.
+# buffering, and one that stops again (clean_2's third round, where the retry's other moves reached the
+# same net) is left there; a slew repair that stops so is left too. The next round's check reads what
+# is left.
 proc eco_repair {command args} {
-  if {[catch {$command {*}$args} message]} {
+  if {![catch {$command {*}$args} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  if {$command ne "repair_timing"} {
+    utl::warn FLW 952 "eco: $command stopped building a buffer tree from the guides ($message); left there"
+    return
+  }
+  utl::warn FLW 952 "eco: $command stopped building a buffer tree from the guides ($message), run again without buffering"
+  if {[catch {repair_timing {*}$args -skip_buffering} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
-    if {$command eq "repair_timing"} {
-      utl::warn FLW 952 "eco: $command stopped building a buffer tree from the guides ($message), run again without buffering"
-      repair_timing {*}$args -skip_buffering
-    } else {
-      utl::warn FLW 952 "eco: $command stopped building a buffer tree from the guides ($message); the check of the next round reads what is left"
-    }
+    utl::warn FLW 952 "eco: $command without buffering stopped there too ($message); left there"
   }
 }
 eco_repair repair_design -slew_margin $slew_margin
