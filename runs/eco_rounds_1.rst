@@ -86,3 +86,46 @@ The flow now
 
 At most three rounds at the slot cache and two at the top; the check runs
 once more after the last, for the record, and the sign-off command judges.
+
+In clean_2
+----------
+
+clean_2's slot cache reached the same first route as clean_1 (the check
+read -32.4 / -5.8 ps, tns -627.1 ps, to the tenth). Its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - check before (setup slow / hold fast, ps)
+     - repair
+     - on the estimate after it
+   * - 1, margin 10 ps
+     - -32.4 / -5.8
+     - 49 cells added, 4 resized; two BUFx2 stages at the scan input's register
+     - +10.2 / +0.7
+   * - 2, margin 20 ps
+     - -7.2 / +9.6
+     - stopped on the guides (RSZ-0074), run again without buffering: 1 cell added, 8 resized
+     - +20.6 / +10.0
+   * - 3, margin 30 ps
+     - -13.4 / +10.0
+     - stopped on the guides again in the run without buffering; the round failed
+     - not reached
+
+The first round is worth 25 ps at the slow corner and closes hold. The
+second made setup worse: its eight resizes on the lock table's paths were
+worth +19.0 ps with the old wires (the extraction read again over them, on
+the trial of the same round), but the nets of every changed cell were
+routed again and found new detours. The round's failure stopped ``make
+slot-eco`` before its edge vias step, yet the rule for the slot cache's
+final database found the routed database of the second round in place and
+finished it, so clean_2's slot cache is that of the second round. A failed
+round now moves the routed database aside, and a repair that stops on the
+guides twice is left for the next check.
+
+What is still open: the detour of the lock table's nets. The global route's
+estimate stands about 25 ps above the extraction on those paths (-6.9
+against -32.4 ps on clean_1), and the repair at the global route asks no
+margin; a margin there, and rounds whose moves keep their nets' wires, are
+the next steps.

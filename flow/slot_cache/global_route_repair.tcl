@@ -14,7 +14,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 # slew and load limits on the router's wires first (65 pins over the slew limit in slot_route_3)
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -max_passes 2000 -verbose
+# GRT_SETUP_MARGIN (ps, 0 by default) asks the repair for a margin on the router's estimate, which reads
+# the lock table's paths about 25 ps above the extraction after the detailed route (-6.9 against
+# -32.4 ps on clean_1)
+set grt_margin [expr {[env_var_exists_and_non_empty GRT_SETUP_MARGIN] ? $::env(GRT_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $grt_margin -max_passes 2000 -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
