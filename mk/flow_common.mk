@@ -23,6 +23,8 @@ VIEW_SESSION = openroad -exit -no_init -threads $(NUM_CORES) flow/common/write_v
 # stock detailed-route, fill and route steps route them again with every other wire kept, and drivers
 # of pins that the route left over the slew limit take a faster threshold (flow/common/eco_vt.tcl).
 # After the last repair the check runs once more, for the record; the sign-off command judges. A round
+# that leaves the worse of setup and hold below where it stood before it is undone and ends the loop:
+# clean_2's slot cache went from -7.2 to -13.4 ps in its second round. A round
 # that fails moves the routed database aside (5_route_failed.odb), so that no later target takes it for
 # a finished route: in clean_2 the slot cache's views were written from a round that had stopped.
 define eco_rounds
@@ -32,6 +34,13 @@ define eco_rounds
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt > /dev/null \
 	    || { tail -5 $(4)/5_4_eco_check_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  echo "eco check $$round: $$(cat $(3)/5_route_eco_status.txt)"; \
+	  score=$$(awk '{for (i = 1; i < NF; i++) { if ($$i == "setup") s = $$(i + 1); if ($$i == "hold") h = $$(i + 1) } \
+	    print (s + 0 < h + 0) ? s + 0 : h + 0}' $(3)/5_route_eco_status.txt); \
+	  if [ $$round -gt 1 ] && awk -v a="$$score" -v b="$$best" 'BEGIN { exit !(a < b) }'; then \
+	    echo "eco check $$round: $$score ps is worse than $$best ps before the round; its input is kept"; \
+	    cp -f $(3)/5_route_eco_in.odb $(3)/5_route.odb; break; \
+	  fi; \
+	  best=$$score; \
 	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(5) ]; then break; fi; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null \

@@ -66,6 +66,11 @@ export ECO_SETUP_MARGIN_STEP ?= 10
 export ECO_SLEW_MARGIN ?= 10
 # the routing layers and reserves of the global route that each ECO round makes afresh
 export ECO_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/route_layers.tcl
+# The repair on the global route's estimate asks 30 ps of margin (global_route_repair.tcl): that
+# estimate reads the lock table's paths about 25 ps above the extraction after the detailed route, and
+# with no margin the first route held -32.4 ps there (clean_1, clean_2); with 30 ps, -15.7 ps (trial
+# m30 at 4 threads, eco_rounds_1)
+export GRT_SETUP_MARGIN ?= 30
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slot_cache/global_route.tcl
