@@ -137,8 +137,8 @@ A trial from clean_2's slot cache tree (``4_cts.odb``), at 4 threads in a
 build folder of its own, gave the repair on the global route's estimate
 30 ps of setup margin (``GRT_SETUP_MARGIN``): it ended at +21.5 ps on that
 estimate (-1.0 ps with none), with 18 buffers and 19 resizes against 3 and
-13. After the detailed route (17 markers after its last pass, at 4 threads
-and so not the clean run's route) the check read -15.7 ps of setup
+13. After the detailed route (0 markers, at 4 threads and so not the clean
+run's route) the check read -15.7 ps of setup
 (tns -161.8 ps) and -4.4 ps of hold, against -32.4 and -5.8 ps on the first
 routes of clean_1 and clean_2. The slot cache's configuration now asks that
 margin, and a round that leaves the worse of setup and hold lower than it
