@@ -329,10 +329,13 @@ corner. Every figure that passes through them is therefore an estimate.
 
 Each level passes the sign-off command on the layouts lane_route_2,
 slot_route_5 and top_route_6, which closed with ECO rounds run one at a
-time. The first clean ``make signoff`` (clean_1) does not reproduce them: its
-one ECO round a level leaves the slot cache 30.9 ps short of setup. Flat
-timing meets setup and hold, but the partitions' port budgets are still more
-than 20 ps optimistic against it at the lanes' outputs and the slot cache's
-line requests. Every known miss stands in the sign-off's pending list with
+time. The clean ``make signoff`` runs do not reproduce them yet: clean_1's
+one ECO round a level left the slot cache 30.9 ps short of setup, and
+clean_2's repeated rounds leave it 13.4 ps short and the top 10.7 ps short
+at one command input and 31.3 ps over the port skew limit at the page-out
+arbiter's output register (runs/clean_2.rst). On the closed layouts flat
+timing meets setup and hold; on clean_2 it meets hold. On both the
+partitions' port budgets are still more than 20 ps optimistic against it at
+the lanes' outputs and the slot cache's line requests. Every known miss stands in the sign-off's pending list with
 its figure. The port budgets above are the specification's, and no
 chip-level run has measured them.

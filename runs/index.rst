@@ -282,6 +282,16 @@ on their typical-only views and are estimates.
      - 0 router markers
      - no change
      - slot_eco_incremental_1.rst
+   * - clean_2
+     - every level
+     - GDS from a clean checkout by ``make signoff`` with the repeated ECO rounds; the top's second round stopped
+     - lane +48.9, slot cache -13.4, top -10.7 (sign-off)
+     - slot cache -124.6
+     - lane +7.0, slot cache +10.0, top +8.9 (sign-off, fast)
+     - 0 (global route)
+     - 0 router markers; lane SIGNOFF PASS, slot cache and top SIGNOFF FAIL
+     - see record
+     - clean_2.rst
    * - eco_rounds_1
      - ``slot_cache``, ``epv_top``
      - clean_1's first routes with the repeated ECO rounds: estimates on the touched nets, guides, hold stages at the pins
