@@ -72,9 +72,9 @@ Phases
      - 5 min to GDS from the first round's routed database (kept by the second round as its input), then 61 min
      - the top's run fails (below); FLAT-TIMING and CLOCK-FLAT fail, every other script passes
    * - hierarchical drop and hand-off views
-     - 01:39
-     - about 15 min
-     - IR-HIER PASS
+     - 01:37
+     - 12 min (the drop 142 s beside the views 699 s)
+     - IR-HIER PASS; every hand-off view of the three levels, PIN-TABLE PASS at each, HANDOFF PASS
 
 Slot cache
 ----------
