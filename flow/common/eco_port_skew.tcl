@@ -49,9 +49,11 @@ foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_c
     dict set at_ports [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
+# a path to an output starts at its register's output pin (clean_2: every output register was left out,
+# and the page-out arbiter's output register, 81 ps late at sign-off, was never seen)
 foreach path [find_timing_paths -to $port_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 50] {
   set pin [get_property $path startpoint]
-  if {[get_property $pin direction] eq "input"} {
+  if {![$pin is_top_level_port]} {
     dict set at_ports [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
