@@ -300,13 +300,57 @@ proc group_means {level} {
   return [list [dict map {corner value} $means {sta::time_sta_ui $value}] $averages]
 }
 
-# The tree builder balances the gates' subtrees against the free registers with chains of delay
-# buffers (delaybuf_*), from its own estimate of each subtree. On this placement some chains were
-# longer than the subtrees they balance: the sixteen nonce gates of the command tracker sat behind
-# four such buffers and were clocked 65 ps after the mean, which no later padding of the rest can
-# mend without raising the whole tree. A delay buffer is taken out (its loads moved to its input) when
-# every register behind it is later than the mean, at both corners, by more than the buffer's own
-# delay; in each round only the buffer nearest the root on any path goes.
+# a delay buffer out, its loads moved to its input
+proc take_out {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# The tree builder's delay chains ahead of the clock gates are all taken out, and the gates are
+# padded below from the arrivals measured here. The builder sizes each chain from its own delay model
+# against arrivals read before any chain is in, and strings the chains in series down the gate tree,
+# each new one on a line from the branch point toward its loads. On clean_2's placement the lane
+# trackers' gates sat behind four to six of them, doubling back about 40 um (x = 81 to 120 um), and
+# were clocked up to 84 ps after the gate that they were balanced to (slow corner, late arrivals).
+# The chain ahead of the register tree's root serves the free registers alone and stays.
+set gate_chains {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set upper [[$net getFirstOutput] getInst]
+    if {[string match delaybuf_* [$upper getName]]} {
+      dict set gate_chains [$upper getName] $upper
+    }
+    set input [$upper findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+dict for {name inst} $gate_chains {
+  take_out $inst
+}
+estimate_parasitics -placement
+lassign [register_arrivals] mean earliest latest
+utl::info FLW 971 [format "clock: %d delay buffers taken out ahead of clock gates; top registers %.1f to %.1f ps, mean %.1f ps" \
+  [dict size $gate_chains] $earliest $latest $mean]
+
+# The register tree's own chain, which the tree builder also sizes from its own estimate, is
+# shortened where it runs long: a delay buffer is taken out when every register behind it is later
+# than the mean, at both corners, by more than the buffer's own delay; in each round only the buffer
+# nearest the root on any path goes.
 proc pin_time {pin_name corner} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
@@ -380,17 +424,7 @@ proc shorten_late {} {
     if {$skip} {
       continue
     }
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
+    take_out $inst
     lappend removed $key
   }
   return $removed
