@@ -17,16 +17,23 @@ TOP_VIEWS = $(TOP_WORK)/views
 VIEW_SESSION = openroad -exit -no_init -threads $(NUM_CORES) flow/common/write_views.tcl
 
 # ECO rounds on a level's routed database ($(1) the timing wrapper, $(2) the level's flow call, $(3) its
-# results folder, $(4) its log folder, $(5) the most rounds). Each round starts with an extraction in a session of its own
-# (flow/common/eco_extract.tcl) and the flow's check on it; a round whose check is met ends the loop.
-# Otherwise the repair session (flow/common/eco.tcl) takes out the wires of the nets it touches, the
-# stock detailed-route, fill and route steps route them again with every other wire kept, and drivers
-# of pins that the route left over the slew limit take a faster threshold (flow/common/eco_vt.tcl).
-# After the last repair the check runs once more, for the record; the sign-off command judges. A round
-# that leaves the worse of setup and hold below where it stood before it is undone and ends the loop:
-# clean_2's slot cache went from -7.2 to -13.4 ps in its second round. A round
-# that fails moves the routed database aside (5_route_failed.odb), so that no later target takes it for
-# a finished route: in clean_2 the slot cache's views were written from a round that had stopped.
+# results folder, $(4) its log folder, $(5) the most rounds, $(6) the wires a repeat keeps, or empty).
+# Each round starts with an extraction in a session of its own (flow/common/eco_extract.tcl) and the
+# flow's check on it; a round whose check is met ends the loop. Otherwise the repair session
+# (flow/common/eco.tcl) takes out the wires of the nets it touches, the stock detailed-route, fill and
+# route steps route them again with every other wire kept, and drivers of pins that the route left
+# over the slew limit take a faster threshold (flow/common/eco_vt.tcl). After the last repair the
+# check runs once more, for the record; the sign-off command judges.
+#
+# A detailed route that stops among the kept wires is taken again once with the wires that $(6) names
+# (ECO_WIRES_KEPT): in clean_3's slot cache the router found no access point on a register's D pin
+# next to a new hold buffer (DRT-1231). A round that fails after that, or that leaves the worse of
+# setup and hold below where it stood before it, is undone (its input database and global route are
+# put back) and ends the loop: clean_2's slot cache went from -7.2 to -13.4 ps in its second round.
+# Only a failed extraction stops the level, and it moves the routed database aside
+# (5_route_failed.odb) so that no later target takes it for a finished route.
+eco_undo = { echo "eco round $$round: $(2); its input is kept"; cp -f $(1)/5_route_eco_in.odb $(1)/5_route.odb; cp -f $(1)/5_1_grt_eco_in.odb $(1)/5_1_grt.odb; }
+
 define eco_rounds
 	rm -f $(3)/5_route_eco_status.txt
 	for round in $$(seq 1 $$(($(5) + 1))); do \
@@ -37,24 +44,32 @@ define eco_rounds
 	  score=$$(awk '{for (i = 1; i < NF; i++) { if ($$i == "setup") s = $$(i + 1); if ($$i == "hold") h = $$(i + 1) } \
 	    print (s + 0 < h + 0) ? s + 0 : h + 0}' $(3)/5_route_eco_status.txt); \
 	  if [ $$round -gt 1 ] && awk -v a="$$score" -v b="$$best" 'BEGIN { exit !(a < b) }'; then \
-	    echo "eco check $$round: $$score ps is worse than $$best ps before the round; its input is kept"; \
-	    cp -f $(3)/5_route_eco_in.odb $(3)/5_route.odb; break; \
+	    echo "eco check $$round: $$score ps is worse than $$best ps before the round"; \
+	    $(call eco_undo,$(3),the round made the check worse); break; \
 	  fi; \
 	  best=$$score; \
 	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(5) ]; then break; fi; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null \
-	    || { tail -5 $(4)/5_4_eco_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
+	    || { tail -5 $(4)/5_4_eco_$$round.log; $(call eco_undo,$(3),the repair failed); break; }; \
 	  grep -E 'FLW-09(5[2-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \
-	  $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null \
-	    || { tail -5 $(4)/5_2_route.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
+	  if ! $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null; then \
+	    grep -m 3 'ERROR' $(4)/5_2_route.log; \
+	    if [ -z "$(6)" ]; then $(call eco_undo,$(3),the detailed route failed); break; fi; \
+	    echo "eco round $$round: the detailed route failed; the round is taken again with ECO_WIRES_KEPT=$(6)"; \
+	    cp -f $(3)/5_route_eco_in.odb $(3)/5_route.odb; cp -f $(3)/5_1_grt_eco_in.odb $(3)/5_1_grt.odb; \
+	    $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_again \
+	      ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round ECO_WIRES_KEPT=$(6) > /dev/null \
+	      && $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null \
+	      || { grep -m 3 'ERROR' $(4)/5_4_eco_$${round}_again.log $(4)/5_2_route.log; \
+	           $(call eco_undo,$(3),the repeated round failed); break; }; \
+	  fi; \
 	  grep 'Number of violations' $(4)/5_2_route.log | tail -1; \
 	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_$$round > /dev/null \
-	    || { tail -5 $(4)/5_5_vt_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
-	  grep -E 'FLW-096[3-8]' $(4)/5_5_vt_$$round.log; \
-	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply_$$round > /dev/null \
-	    || { tail -5 $(4)/5_6_vt_apply_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
-	  grep -E 'FLW-09(69|74)' $(4)/5_6_vt_apply_$$round.log; \
+	    && $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply_$$round > /dev/null \
+	    || { tail -5 $(4)/5_5_vt_$$round.log $(4)/5_6_vt_apply_$$round.log 2>/dev/null; \
+	         $(call eco_undo,$(3),the threshold swaps failed); break; }; \
+	  grep -E 'FLW-09(6[3-8]|69|74)' $(4)/5_5_vt_$$round.log $(4)/5_6_vt_apply_$$round.log; \
 	done
 	rm -f $(3)/5_route_eco_in.spef
 endef

@@ -58,7 +58,7 @@ slot-route: $(SLOT_RESULTS)/4_cts.odb
 # at most three rounds, each routing only what it changed
 SLOT_ECO_ROUNDS ?= 3
 slot-eco:
-	$(call eco_rounds,$(SLOT_TIMED),$(SLOT_ORFS),$(SLOT_RESULTS),$(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT),$(SLOT_ECO_ROUNDS))
+	$(call eco_rounds,$(SLOT_TIMED),$(SLOT_ORFS),$(SLOT_RESULTS),$(SLOT_WORK)/logs/asap7/slot_cache/$(SLOT_VARIANT),$(SLOT_ECO_ROUNDS),clocks)
 	$(MAKE) slot-edge-vias
 
 # supply vias whose M4 landing ends under 40 nm from a signal wire on its track, at the SRAMs' pin
