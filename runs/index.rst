@@ -302,6 +302,16 @@ on their typical-only views and are estimates.
      - slot cache 0 router markers; top DRT-1231 with every untouched wire kept
      - none
      - eco_rounds_1.rst
+   * - top_clock_1
+     - ``epv_top``
+     - clean_2's tree stage again from its placement, with the tree builder's delay chains ahead of the clock gates taken out
+     - +0.3 after the stage
+     - not recorded
+     - +1.9 after the stage
+     - not applicable
+     - not run
+     - no change
+     - top_clock_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

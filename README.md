@@ -134,7 +134,7 @@ has not been run, since the record's slot cache and top fail.
 | `make four-state` | four-state reset simulation of the whole RTL in Icarus |
 | `make model` | the Murphi protocol models with rumur (outside CI) |
 | `make lane-final`, `make slot-final`, `make top-final` | each level to GDS (`-place`, `-cts`, `-route` stop earlier) |
-| `make slot-eco`, `make top-eco` | timing ECO rounds on a routed database until the flow's own check on the extracted parasitics is met (at most three at the slot cache, two at the top; runs/eco_rounds_1.rst): extraction and check in one session, repair in the next (the placement's estimate, scaled to the round's extraction, on the nets it touches, and the extraction on the rest), the stock detailed route with the untouched wires kept (the top keeps only its clock wires), then threshold swaps for pins left over the slew limit; the route step ends with them. The top's rounds first make its own edits (`flow/epv_top/eco_edits.tcl`: a delay cell at each reset synchronizer flop, the slot cache's clock pad) and mend its tree (clock pins over 62 ps slow, port registers over 45 ps late); the slot cache's end by taking out supply vias too close to a signal wire on M4 (`make slot-edge-vias`) |
+| `make slot-eco`, `make top-eco` | timing ECO rounds on a routed database until the flow's own check on the extracted parasitics is met (at most three at the slot cache, two at the top; runs/eco_rounds_1.rst): extraction and check in one session, repair in the next (the placement's estimate, scaled to the round's extraction, on the nets it touches, and the extraction on the rest), the stock detailed route with the untouched wires kept (the top keeps only its clock wires), then threshold swaps for pins left over the slew limit; the route step ends with them. At the slot cache a detailed route that stops among the kept wires is taken again once with every signal wire routed anew, and a round whose repair, route or swaps fail, or that leaves the check worse, is undone and ends the loop. The top's rounds first make its own edits (`flow/epv_top/eco_edits.tcl`: a delay cell at each reset synchronizer flop, the slot cache's clock pad) and mend its tree (clock pins over 62 ps slow, port registers over 45 ps late, inputs' and outputs' registers alike); the slot cache's end by taking out supply vias too close to a signal wire on M4 (`make slot-edge-vias`) |
 | `make lane-views`, `make slot-views` | a partition's LEF and Liberty for the top, one corner a session |
 | `make lane-early`, `make slot-early`, `make top-early` | `signoff run --early` on the placed level |
 | `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
