@@ -14,11 +14,12 @@ the sign-off pending list (``signoff/pending``) with its figure.
 
 Bench runs are named as in ``BENCH_RUNS`` of ``mk/bench.mk``. The first
 twelve pass in the sign-off ``bench`` check of the whole run at every level
-(lane_route_2, slot_route_5, top_route_6), and on the synthesized and final
-netlists in its ``gatesim`` check. ``make bench``, which CI runs on every
-landing, takes them all, and every run passes. The project's scripts ran on
-the final databases, flat timing and flat clock in flat_3 and the others in
-scripts_4. Other runs are named by their records in ``runs/``.
+(lane_route_2, slot_route_5, top_route_6, and the release run clean_3), and
+on the synthesized and final netlists in its ``gatesim`` check. ``make
+bench``, which CI runs on every landing, takes them all, and every run
+passes. The project's scripts ran on the closed layouts, flat timing and
+flat clock in flat_3 and the others in scripts_4, and on the release run's
+databases in clean_3. Other runs are named by their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +89,14 @@ scripts_4. Other runs are named by their records in ``runs/``.
      - A partition clock budget of 150 ps was not reachable, and with the top's share the far flops of lane 2 exceeded the insertion limit.
      - minor
      - About 250 ps for each partition and for the top, with LVT clock buffers and gates and the near branches padded.
-     - closed
-     - ``make clock-flat`` (flat_3)
+     - closed on the closed layouts (568.1 ps, flat_3); open in the release run, where the latest register is 600.6 ps at the slow corner (clean_3, below under R25)
+     - ``make clock-flat`` (flat_3, clean_3)
    * - R11
      - Dispatch and return registers at the band's east end made a lane budget about 65 ps optimistic against flat timing.
      - minor
      - Those registers sit in the middle of the band, and budgets are written from placed registers and measured distances.
-     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3). This stands in the sign-off pending list (``signoff/pending``).
-     - ``make flat-timing`` (flat_3)
+     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). This stands in the sign-off pending list (``signoff/pending``).
+     - ``make flat-timing`` (flat_3, clean_3)
    * - R12
      - The drop along a partition's M5 straps was counted by neither level, and the SRAM clocks drew energy on every edge.
      - minor
@@ -215,14 +216,14 @@ open stand in the sign-off pending list with their figures.
      - Even balanced to views with trees, the lane trunk (272 ps) and the slot cache's tree (360 ps mean, 107 ps spread behind one pin) put the latest register at 587 to 599 ps before the 5% derate.
      - serious
      - The slot cache's tree is rebuilt as the lane's was, with its SRAM clock pins held off the tree and the root split into seven regions: 226.5 ps mean at the slow corner (212.9 to 265.3 ps). The routed lane gives 253.4 ps. With the channels no longer full the routed tree stays closer to the built one: 226.5 ps mean and 208.4 to 308.8 ps at the slow corner on the flow's extraction (slot_route_3), against 425 ps for the latest register before. The fill line's gates, whose registers stood on both sides of an SRAM column, are now cloned one a side, and the routed tree gives 215.5 ps mean and 200.3 to 245.5 ps (slot_route_4). The top's own spread came from clock gates whose registers stood in channels up to 165 um apart: the tree builder's branch points fell over the lanes and were moved off them, up to 100 um from their registers. Such gates are now split before the tree, one gate a channel group (eight gates, ten copies), and the routed top's registers span 452.4 to 539.0 ps (439.2 to 593.1 ps in top_route_4). Flat insertion is 574.1 ps at the slow corner (632.4 ps before) and flat skew 129.7 ps slow and 76.5 ps fast (top_route_5, slot_route_5). The slow skew that was left, set by the slot cache's SRAM clock pins at 444.4 to 454.2 ps, which its tree hangs ahead of its registers, is closed by a pad of a BUFx2 and a BUFx4 LVT ahead of the slot cache's clock pin (+49.9 ps slow, +27.2 ps fast), an edit of the top's third ECO round: flat insertion 568.1 ps, flat skew 94.4 ps slow and 63.8 ps fast (top_route_6, flat_3).
-     - closed
-     - ``make clock-flat`` at both corners (flat_3)
+     - closed on the closed layouts; open in the release run (clean_3): flat insertion 600.6 ps and skew 119.5 ps at the slow corner (85.8 ps fast). The latest sinks are the slot cache's write-back words under its south region, whose buffer the root's one net across the block reaches late after the route (runs/slot_clock_1.rst has the cause and a tree stage that gives each regional buffer a driver of its own)
+     - ``make clock-flat`` at both corners (flat_3, clean_3)
    * - R26
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.
      - minor
      - Budgets from the placed top: lookup 450 ps, ``rst_n`` 400 ps, scan 700 ps in ``func`` and 4,300 ps in ``shift``.
-     - open. On the final databases (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat. Most lie at the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and at the slot cache's line-request, fill and lookup budgets, and three at the lanes' ``rst_n`` and ``scan_in``. They stand in the sign-off pending list (``signoff/pending``).
-     - ``make flat-timing`` (flat_1 found it, flat_3)
+     - open. On the closed layouts (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat; in the release run (clean_3) 488, 454, 448 and 327 (func slow, func fast, shift slow, shift fast), up to 249.9 ps at the slot cache's line requests. Most lie at the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and at the slot cache's line-request, fill and lookup budgets, and three at the lanes' ``rst_n`` and ``scan_in``. They stand in the sign-off pending list (``signoff/pending``).
+     - ``make flat-timing`` (flat_1 found it, flat_3, clean_3)
    * - R27
      - The reset synchronizer clears at once, but its registered copy does not, so a pin that falls less than about 100 ps before an edge takes effect one edge later than the interface stated.
      - minor

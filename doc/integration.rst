@@ -157,7 +157,7 @@ each net and drop via stacks to the top's M5 straps and to the M5 straps
 that are the partitions' supply pins. The static drop is judged from the
 M9 pins (3% of the supply on each rail, of which 2% is the top grid's), so
 the chip must connect every strap of both nets. The top grid's own drop is
-0.80% on VDD and 0.81% on VSS (top_route_6, scripts_4).
+0.97% on VDD and 1.08% on VSS in the release run (clean_3).
 
 Clock
 -----
@@ -183,13 +183,13 @@ specification limits the insertion delay to 595 ps over every register and
 macro pin of all levels.
 
 The mean arrival at the top's own registers is a figure of the sign-off's
-``clocks`` check; on the final layout (top_route_6, flow's extraction) it
-is 489.6 ps at the slow corner and 303.6 ps at the fast corner, with the
-top's registers from 445.5 to 529.3 ps slow. The insertion over all levels
-is reported by ``make clock-flat``: flat_3 measured 568.1 ps at the slow
-corner and 355.1 ps at the fast corner (limit 595 ps), with a skew of
-94.4 ps and 63.8 ps (limit 100 ps). The controller's clock must follow the
-figures of the final run.
+``clocks`` check; in the release run (clean_3) it is 487.2 ps at the slow
+corner, with every port register within 36.8 ps of it. The insertion over
+all levels is reported by ``make clock-flat``: the release run measures
+600.6 ps at the slow corner and 382.1 ps at the fast corner (limit 595 ps),
+with a skew of 119.5 ps and 85.8 ps (limit 100 ps), so the slow corner
+misses both. The controller's clock must follow the figures of the final
+run.
 
 Resets
 ------
@@ -327,15 +327,13 @@ corner. Every figure that passes through them is therefore an estimate.
    * - power and static drop
      - the SRAMs' 1.35 pJ a clock edge is typical, and each SRAM is counted at no less than 2 mW
 
-Each level passes the sign-off command on the layouts lane_route_2,
-slot_route_5 and top_route_6, which closed with ECO rounds run one at a
-time. The clean ``make signoff`` runs do not reproduce them yet: clean_1's
-one ECO round a level left the slot cache 30.9 ps short of setup, and
-clean_2's repeated rounds leave it 13.4 ps short and the top 10.7 ps short
-at one command input and 31.3 ps over the port skew limit at the page-out
-arbiter's output register (runs/clean_2.rst). On the closed layouts flat
-timing meets setup and hold; on clean_2 it meets hold. On both the
-partitions' port budgets are still more than 20 ps optimistic against it at
-the lanes' outputs and the slot cache's line requests. Every known miss stands in the sign-off's pending list with
+In the release run (clean_3) the lane passes the sign-off command, the slot
+cache meets every limit, and the top misses setup by 2.5 ps at one clock
+gate enable timed from ``page_out_ready``. Flat timing misses setup by
+4.5 ps at one endpoint and meets hold, and the partitions' port budgets are
+still more than 20 ps optimistic against it at the lanes' outputs and the
+slot cache's line requests (runs/clean_3.rst). The layouts lane_route_2,
+slot_route_5 and top_route_6, closed one ECO round at a time, passed at
+every level. Every known miss stands in the sign-off's pending list with
 its figure. The port budgets above are the specification's, and no
 chip-level run has measured them.

@@ -312,6 +312,16 @@ on their typical-only views and are estimates.
      - not run
      - no change
      - top_clock_1.rst
+   * - clean_3
+     - every level
+     - the release run: GDS from a clean checkout by one ``make signoff``, the repeated ECO rounds with their repeat and undo, and the corrected top tree
+     - lane +48.9, slot cache +1.3, top -2.5 (sign-off)
+     - top -2.5
+     - lane +7.0, slot cache +9.5, top +11.5 (sign-off, fast)
+     - 0 (global route)
+     - 0 router markers; DRC and LVS pass at every level; lane SIGNOFF PASS, slot cache SIGNOFF PASS on the repeat of its run, top SIGNOFF FAIL
+     - see record
+     - clean_3.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

@@ -9,36 +9,47 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top routed (top_route_6): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/top_route_6.png)
+![epv_top routed in the release run (clean_3): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/clean_3.png)
 
-Each level passes the sign-off command on the layouts that were closed one
-ECO round at a time, each in a whole recorded run on the current RTL: the
-cipher lane (setup +48.9 ps at the slow corner and hold +7.0 ps at the fast
-corner, lane_route_2), the slot cache (+0.7 ps and +5.2 ps, slot_route_5)
-and the top (+9.4 ps and +7.6 ps, top_route_6). On those layouts flat setup
-and hold are met and the flat clock passes (flat_3).
+## Release 1.0
 
-The design as a whole is not closed, and release 1.0 is not made. Two clean
-`make signoff` runs do not yet reproduce the closed layouts. The first
-(clean_1, e13894e) ran one ECO round a level. The second (clean_2, from
-39621ad, with the ECO scripts brought forward to f5d1ecd before each level's
-ECO stage; runs/clean_2.rst) repeats the rounds until the flow's own check
-is met. In clean_2 the lane is reproduced exactly and passes again. The
-slot cache meets hold and every other check but misses setup by 13.4 ps on
-19 lock table endpoints: its first ECO round took -32.4 ps to -7.2 ps, and
-its second routed the resized nets into new detours. The top meets hold,
-removal and every electrical and clock slew limit (the reset synchronizers'
-delay cells and the tree's slew step), and misses setup by 10.7 ps at one
-command input and the port skew limit (81.3 ps against 50 at the slow
-corner, at the page-out arbiter's output register); its second ECO round
-was not run, for the session's time. Flat hold is met (+0.02 ps) and flat
-setup misses by the slot cache's 13.4 ps; the flat clock reaches 611.1 ps
-of insertion and 153.9 ps of skew. On every layout the partitions' port
-budgets are still more than 20 ps optimistic against flat timing at the
-lanes' output hold and the slot cache's line requests. Every known miss
-stands in `signoff/pending` with its figure and cause, and the design
-review's open rows give the budget faults. The DIGIT_WIDTH of the lane is
-16.
+Release 1.0 is the commit that adds this section, tagged `v1.0`. Its
+figures come from one `make signoff` from a clean checkout of 14f0707, the
+release run clean_3 (runs/clean_3.rst), whose sign-off runs are the record
+in `runs/signoff.csv`. Between 14f0707 and the release only documents, run
+records and the sign-off pending list changed.
+
+**The design is not signed off.** What the release run closes and what it
+leaves open:
+
+- `cipher_lane` passes the sign-off command (SIGNOFF PASS), with setup
+  +48.9 ps at the slow corner and hold +7.0 ps at the fast corner.
+- `slot_cache` meets every limit, setup +1.3 ps and hold +9.5 ps among them.
+  Its sign-off run in the release run failed only on a pending row for the
+  setup miss of the run before, which the list still held; the same run
+  repeated on the same databases with the row taken out gives SIGNOFF PASS.
+- `epv_top` misses setup by 2.5 ps at one endpoint, the clock gate enable of
+  the page-out arbiter's output register, timed from the `page_out_ready`
+  input (SIGNOFF FAIL on `slack`, with `levels` open on the slot cache's first report). Hold, removal, recovery, slew, capacitance, clock
+  slew, port skew (now within 50 ps of the mean), routing, LVS, IR drop,
+  power and the function checks pass.
+- Flat timing misses setup by 4.5 ps at one endpoint and meets hold
+  (+4.68 ps); 488, 454, 448 and 327 partition checks (func slow, func fast,
+  shift slow, shift fast) are more than 20 ps more optimistic alone than
+  flat, at the slot cache's line requests (setup, up to 249.9 ps) and the
+  lanes' outputs (hold, up to 90.5 ps).
+- The flat clock reaches 600.6 ps of insertion and 119.5 ps of skew at the
+  slow corner against 595 and 100 ps, set by the slot cache's write-back
+  words.
+- Scan shift, four-state reset, SLVT share, floorplan figures, reset window,
+  the hierarchical drop and the hand-off views pass.
+
+Every miss stands in `signoff/pending` with its figure and cause, and the
+design review's open rows give the budget faults. Earlier, each level passed
+the sign-off command on layouts closed one ECO round at a time
+(lane_route_2, slot_route_5, top_route_6), with flat timing and the flat
+clock met on them (flat_3); the clean runs before this one (clean_1,
+clean_2) did not reproduce them. The DIGIT_WIDTH of the lane is 16.
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
@@ -53,40 +64,35 @@ on the new RTL.
 
 ## Targets and results
 
-Figures name the run that gave them (records in `runs/`). The closed
-layouts are lane_route_2, slot_route_5 and top_route_6 (RTL 6a9739f), with
-the project's scripts on them in flat_3 and scripts_4. clean_2 is the
-second clean `make signoff` (same RTL; runs/clean_2.rst), whose whole
-sign-off runs are the record in `runs/signoff.csv`; clean_1's figures are
-in runs/clean_1.rst, and the closed layouts' runs were recorded at 27d8adf.
-Figures that rest on the SRAMs' typical-only views are estimates.
+Figures are from the release run clean_3 (runs/clean_3.rst) unless another
+run is named; records are in `runs/`. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-| target (the specification's) | limit | closed layouts | clean_2 |
+| target (the specification's) | limit | release run (clean_3, 14f0707) | state |
 |---|---|---|---|
-| throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (bench `workload`, RTL) | 50.72 Gb/s |
-| cycles a block | at most 10 | 10.00 (bench `workload`) | 10.00 |
-| uncontended slot hit | at most 8 cycles | 8 (bench `workload`) | 8 |
-| setup and hold, `cipher_lane` | not negative | +48.9 ps slow, +7.0 ps fast, SIGNOFF PASS (lane_route_2) | the same figures, SIGNOFF PASS |
-| setup and hold, `slot_cache` | not negative | +0.7 ps slow, +5.2 ps fast, SIGNOFF PASS (slot_route_5) | -13.4 ps slow (19 endpoints), +10.0 ps fast, SIGNOFF FAIL on `slack` alone |
-| setup and hold, `epv_top` | not negative | +9.4 ps slow, +7.6 ps fast in both modes, SIGNOFF PASS (top_route_6) | setup -10.7 ps slow (2 endpoints), hold, removal and recovery met in both modes; SIGNOFF FAIL (`slack`, `clocks` for port skew, `drc` for the slot cache's edge vias, `levels` for its FAIL) |
-| flat setup and hold | not negative, partition within 20 ps of flat | setup +0.6 ps, hold +6.3 ps; 263, 102, 91 and 38 checks over 20 ps (func slow, func fast, shift slow, shift fast) at the lanes' output hold and the slot cache's line requests (flat_3) | setup -13.4 ps, hold +0.02 ps; 349, 268, 337 and 136 checks over |
-| clock insertion delay, flat | at most 595 ps | 568.1 ps slow, 355.1 ps fast (flat_3) | 611.1 ps slow |
-| clock skew, flat | at most 100 ps | 94.4 ps slow, 63.8 ps fast (flat_3) | 153.9 ps slow |
-| port register skew, top | at most 50 ps from the mean | 43.6 ps at most (top_route_6) | 81.3 ps slow, 60.0 ps typical, at the page-out arbiter's output register |
-| clock pin slew, typical corner | at most 60 ps | 25.6, 27.2 and 58.9 ps (lane, slot cache, top; sign-off `clocks`) | 25.6, 28.0 and 58.7 ps |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.33%, slot cache 0.45%, top 0.80% (VDD; VSS 0.31%, 0.39%, 0.81%), sums at most 0.54% (scripts_4) | lane 0.33%, slot cache 0.46%, top 0.62% (VDD; VSS 0.31%, 0.40%, 0.56%), sums at most 0.55%, IR-HIER PASS |
-| SLVT share | at most 35% of cells | 19.4% (lane 24.3%, slot cache 11.6%, top 7.4%, scripts_4) | 19.2% (lane 24.3%, slot cache 11.6%, top 6.5%) |
-| outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | the same |
-| utilization, lane | 52% | 52% of the core synthesized, 57.0% routed | the same |
-| utilization, slot cache | 52% | 43.8% synthesized with the expected hold buffers (sized by its macros, design review R35), 55.8% routed | 55.9% routed |
-| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (scripts_4) | FLOORPLAN-FIGURES PASS, the same floorplan |
-| cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,605, 13,468, 20,936 (lane_place_1, slot_place_1, top_place_1) | 22,314, 13,865, 20,324 (sign-off `size`) |
-| line and branch coverage | 90% each | passed at every level | passed at every level |
-| mutants caught | 26 of 30, and 14 of 20 in control | lane 29 and 16 with `tail_hold` (mutants_lane_1), top 27 and 18, slot cache 27 and 18 | lane 29 and 16, slot cache 27 and 18, top 27 and 18 (90% each) |
-| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains shift clean on the final netlists (scripts_4) | 16 chains shift clean |
-| reset edges near a clock edge | stated in the interface | bands within 250 ps (resets_1, top_route_6) | bands within 250 ps, RESET-WINDOW PASS |
-| control outputs after reset | none unknown | none unknown (`make four-state`) | the same |
-| routing, DRC, LVS | clean | 0 router markers; routing rules, DRC and LVS pass in sign-off at every level | 0 router markers; routing and LVS pass at every level; DRC passes at the lane and the slot cache, and fails at the top on the slot cache's 8 edge vias (above) |
+| throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (bench `workload`, sign-off `bench` at every level) | met |
+| cycles a block | at most 10 | 10.00 (bench `workload`) | met |
+| uncontended slot hit | at most 8 cycles | 8 (bench `workload`) | met |
+| setup and hold, `cipher_lane` | not negative | +48.9 ps slow, +7.0 ps fast; SIGNOFF PASS | met |
+| setup and hold, `slot_cache` | not negative | +1.3 ps slow (lock table), +9.5 ps fast; SIGNOFF PASS on the repeat of its run | met |
+| setup and hold, `epv_top` | not negative | setup -2.5 ps slow at one endpoint (`page_out_ready` to the output register's clock gate enable); hold, removal and recovery met in both modes; SIGNOFF FAIL on `slack` | missed by 2.5 ps |
+| flat setup and hold | not negative, partition within 20 ps of flat | setup -4.5 ps at one endpoint, hold +4.68 ps; 488, 454, 448 and 327 checks over 20 ps | missed |
+| clock insertion delay, flat | at most 595 ps | 600.6 ps slow, 382.1 ps fast | missed by 5.6 ps |
+| clock skew, flat | at most 100 ps | 119.5 ps slow, 85.8 ps fast | missed at the slow corner |
+| port register skew | at most 50 ps from the mean | 16.4 ps (lane), 36.8 ps (slot cache), 36.8 ps (top, 81.3 ps in clean_2) at the slow corner (sign-off `clocks`) | met |
+| clock pin slew, typical corner | at most 60 ps | within the limit at every level (sign-off `clocks`; lane 25.6 ps, slot cache 27.1 ps, top 47.1 ps) | met |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.33%, slot cache 0.46%, top 0.97% (VDD; VSS 0.31%, 0.39%, 1.08%); sums at most 0.54% (IR-HIER PASS) | met |
+| SLVT share | at most 35% of cells | 19.3% (lane 24.3%, slot cache 11.5%, top 6.8%) | met |
+| outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | met |
+| utilization | 52% | lane 57.0% and slot cache 55.9% routed (52% of the lane's core synthesized; the slot cache 43.8% synthesized with the expected hold buffers, sized by its macros, design review R35) | as planned |
+| plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (FLOORPLAN-FIGURES PASS) | met |
+| cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,314, 13,865 and 20,324 (sign-off `size`) | met |
+| line and branch coverage | 90% each | passed at every level (sign-off `coverage`) | met |
+| mutants caught | 26 of 30, and 14 of 20 in control | every level over the bar (sign-off `mutants`; survivors and their reasons in `signoff/pending`) | met |
+| scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains shift clean on the final netlists (SCAN-SHIFT PASS) | met |
+| reset edges near a clock edge | stated in the interface | `rst_n` fall 23.9 to 121.4 ps and rise 116.8 to 240.3 ps after a `clk` edge; `cfg_rst_n` fall 180.7 to 47.4 ps and rise 35.2 ps before to 2.9 ps after a `cfg_clk` edge; all within 250 ps (RESET-WINDOW PASS) | met |
+| control outputs after reset | none unknown | none unknown (FOUR-STATE PASS) | met |
+| routing, DRC, LVS | clean | 0 router markers at every level; routing rules and LVS pass at every level; DRC passes at every level | met |
 
 ## Build and test
 
@@ -115,14 +121,12 @@ their groups side by side with pinned thread counts on 15 cores: the lane
 (5 threads), the slot cache (9) and the top's synthesis; then the top's flow
 (11) beside the partitions' sign-off runs; then the top's sign-off run
 beside the project's scripts; then the hierarchical drop and the hand-off
-views. Each sign-off run is recorded in `runs/signoff.csv`. The first clean
-run took 4 h 34 min (clean_1) with one ECO round a level. The second
-(clean_2) repeats the rounds until the flow's check is met; its top was
-stopped after its first round, for the session's time, and the rest run by
-hand with the same targets (runs/clean_2.rst). Neither reproduces the
-closed layouts yet (see above). `make signoff-release` runs each level
-again with the release bars, which compare the figures with the record; it
-has not been run, since the record's slot cache and top fail.
+views. Each sign-off run is recorded in `runs/signoff.csv`. The release
+run (clean_3) took 4 h 37 min; the first clean run (clean_1) took 4 h 34 min
+with one ECO round a level, and the second (clean_2) was finished by hand.
+`make signoff-release` runs each level again with the release bars, which
+compare the figures with the record and fail on any open item; it has not
+been run, since the top's run fails.
 
 | command | what it does |
 |---|---|
