@@ -13,7 +13,7 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `v1.0`. Its
+Release 1.0 is commit 98e9023, tagged `v1.0`. Its
 figures come from one `make signoff` from a clean checkout of 14f0707, the
 release run clean_3 (runs/clean_3.rst), whose sign-off runs are the record
 in `runs/signoff.csv`. Between 14f0707 and the release only documents, run
