@@ -214,13 +214,25 @@ for {set k 0} {$k < $count} {incr k} {
     $iterm disconnect
     $iterm connect $net
   }
-  [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
   lassign [lindex $centres $k] cx cy
   $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
   $buffer setPlacementStatus PLACED
+
+  # Each regional buffer gets a driver of its own beside the root, so that each long wire has one load
+  # and the route reads it as the placement's estimate does (within 5 ps on a global route). On one
+  # shared net (clean_2: 297 um routed) the route took 14 to 45 ps to the regional buffers where the
+  # estimate read 13 to 22 ps, which put the south regions up to 28 ps after the balance below.
+  set branch [odb::dbInst_create $block $regional "clkbuf_branch_$k"]
+  set branch_net [odb::dbNet_create $block "clkbuf_branch_${k}_net"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $root_net
+  [$branch findITerm Y] connect $branch_net
+  [$buffer findITerm A] connect $branch_net
+  $branch setLocation {*}[$root getLocation]
+  $branch setPlacementStatus PLACED
 }
-utl::info FLW 938 "clock tree: the root's [llength $points] loads in $count regions, each behind a buffer"
+utl::info FLW 938 "clock tree: the root's [llength $points] loads in $count regions, each behind a buffer with a driver beside the root"
 
 # register clock pins below a net, through buffers and gates
 proc sinks_below {net} {
