@@ -73,6 +73,16 @@ other step of ``clock_tree.tcl`` does::
     clock tree: slow, registers mean 211.2 ps, 199.1 to 231.1 ps; SRAM clock pins 176.2 to 187.6 ps
     clock tree: fast, registers mean 129.0 ps, 117.4 to 145.9 ps; SRAM clock pins 106.3 to 116.7 ps
 
+A trunk level was tried first, on clean_2's tree database as built: three
+BUFx16f at the centres of the regional buffers' south, middle and north
+groups. The south and north centres fell on SRAMs, and legalizing moved
+those trunks into the east channel (65.3, 30.2 um) and beside region 6. Over
+an SRAM only M5 is free, and M5 runs north to south, so their wires to the
+other channel went round the SRAMs: 74 ps from the south trunk to region 0
+on the global route, and all sinks spanned 161.5 ps. The same tree database
+with a driver beside the root for each regional buffer spanned 71.7 ps on
+the global route before any rebalance.
+
 On the global route, the latest sinks are now the line request beat (233.4
 to 240.2 ps, its mean 16.2 ps after the register mean) and the first
 write-back word (to 239.0 ps). The earliest are the SRAM pins (183.5 to 196.7 ps),
