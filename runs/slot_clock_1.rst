@@ -64,8 +64,8 @@ difference 4.8 ps). The regional buffers' inputs spread over 15.9 ps, against
 34.3 ps before. The stage's group balance works on the estimate, so it now
 balances what the route will see. The root no longer drives a wire across
 the block, so the extra stage costs no insertion: the mean falls by 9.7 ps
-on the estimate and 16.0 ps on the global route. No setting of the tree builder changes, and no
-other step of ``clock_tree.tcl`` does::
+on the estimate and 16.0 ps on the global route. No setting of the tree
+builder changes, and no other step of ``clock_tree.tcl`` does::
 
     [INFO FLW-0938] clock tree: the root's 64 loads in 8 regions, each behind a buffer with a driver beside the root
     [INFO FLW-0931] clock tree: 0 delay buffers removed, 18 added, 18 gate sizes up, 1 gates split off the root
