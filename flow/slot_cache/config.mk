@@ -48,6 +48,8 @@ export SCAN_CHAINS = 2
 # chained by clock gate group, since links between gates took about 1,500 hold buffers (hold_causes_1)
 export SCAN_ORDER = gate
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+# the cells that join both channels' read data leave the SRAM rows before the resize (slot_read_join.tcl)
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/slot_cache/slot_read_join.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 
 # clock tree
