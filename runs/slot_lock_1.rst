@@ -24,7 +24,7 @@ read, ``slot_value[43]``, and differ only after its zero test. From
      2   12.4   74.5  204.1  901.2 v _13274_/Y (OR4x2_ASAP7_75t_SL)
 
 The registers are close together: ``st4_slot`` at the foot of the band
-(48.2 to 49.6, 56.7 um), the 48 ``lock_state`` flops within x 29.2 to 40.1,
+(x 48.2 to 49.6, y 56.6 to 57.1 um), the 48 ``lock_state`` flops within x 29.2 to 40.1,
 y 63.9 to 77.6. The logic between them is not. The select goes down to an
 inverter in the strip at (56.1, 2.8) (101 um of wire) and a buffer at
 (65.8, 8.0) (168 um, 18 loads), to slot 7's term and the OA21 for slots 5
@@ -50,7 +50,7 @@ other nets 1.11), and the 50 from an east-channel term into a west-channel
 join 959 against 398 fF. They are also where the global route reads short:
 over the nets that kept their pins and places from the first route to the
 end, extraction over the route's estimate is 1.10 for the 140 nets between
-the south channels and 0.98 for the other 11,819.
+the south channels and 0.98 for the 11,819 outside the read-data logic.
 
 The change
 ----------
