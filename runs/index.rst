@@ -322,6 +322,26 @@ on their typical-only views and are estimates.
      - 0 router markers; DRC and LVS pass at every level; lane SIGNOFF PASS, slot cache SIGNOFF PASS on the repeat of its run, top SIGNOFF FAIL
      - see record
      - clean_3.rst
+   * - slot_clock_1
+     - ``slot_cache``
+     - clean_2's tree stage again from its placement, each regional clock buffer with a driver of its own, and a global route of it
+     - +12.1 after the stage
+     - not recorded
+     - +10.0 after the stage
+     - 0 (global route)
+     - not run
+     - no change
+     - slot_clock_1.rst
+   * - slot_lock_1
+     - ``slot_cache``
+     - clean_2's placement again with the read-data joining cells moved out of the SRAM rows, to the global route and its repair
+     - lock table +34.2 after the global route's repair (+21.5 before)
+     - not recorded
+     - not recorded
+     - 0 (global route)
+     - not run
+     - see record
+     - slot_lock_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

@@ -51,6 +51,14 @@ the sign-off command on layouts closed one ECO round at a time
 clock met on them (flat_3); the clean runs before this one (clean_1,
 clean_2) did not reproduce them. The DIGIT_WIDTH of the lane is 16.
 
+Since release 1.0, two changes to the slot cache's flow are on main, each
+judged on clean_2's databases up to the global route and not yet through a
+whole run: each regional clock buffer gets a driver of its own beside the
+root (its sinks' spread on a global route 87.2 to 56.7 ps at the slow
+corner; runs/slot_clock_1.rst), and the cells that join both channels' read
+data leave the SRAM rows before the resize (the lock table +21.5 to +34.2 ps
+after the global route's repair; runs/slot_lock_1.rst).
+
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
 cache carries 128-bit beats (68954c7, design review R28), because 1,087
