@@ -123,6 +123,8 @@ utl::info FLW 957 [format "eco: extracted signal wire capacitance %.1f pF agains
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# the port budgets' reference register, chosen again on the extracted parasitics (see eco_extract.tcl)
+source $::env(LEVEL_SDC)
 summary before
 # a level's limits on its tree (ECO_CLOCK_SLEW, ECO_PORT_SKEW), mended before the timing repair so that
 # it sees the clock as it will be; the estimator then takes every net again and the extracted
@@ -141,6 +143,8 @@ if {$clock_resized || [llength $port_removed]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  # and again on the changed tree
+  source $::env(LEVEL_SDC)
   summary "after the tree's changes"
 }
 if {![env_var_exists_and_non_empty ECO_SPEF]} {

@@ -7,7 +7,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -15,6 +14,12 @@ write_spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The port budgets count from the register nearest the mean clock arrival, and that register is chosen
+# when the SDC is read, on the parasitics the session holds at that moment. The stage's SDC carries the
+# choice of an earlier session; read before the extraction, the SDC chose on clock arrivals without any
+# wire. On clean_3's top that register sat 14.2 ps before the extracted mean, so this check read +11.8 ps
+# at page_out_ready where the sign-off command reads -2.5 ps. The SDC is read here, after the extraction.
+source $::env(LEVEL_SDC)
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set slews [sta::max_slew_violation_count]

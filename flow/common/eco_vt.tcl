@@ -62,6 +62,8 @@ proc faster {master} {
 }
 
 extract
+# the port budgets' reference register, chosen again on the extracted parasitics (see eco_extract.tcl)
+source $::env(LEVEL_SDC)
 set before [violators]
 utl::info FLW 963 "eco vt: [llength $before] pins over the slew limit: [join $before { }]"
 

@@ -1,7 +1,8 @@
-# port budgets now count from the built tree's mean arrival, so the SDC is read again before repair
+# port budgets now count from the built tree's mean arrival, so the SDC is read again before repair,
+# after the estimate: the register nearest the mean is chosen on the parasitics that the session holds
 set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
 estimate_parasitics -placement
+source $::env(LEVEL_SDC)
 
 repair_timing_helper
 detailed_placement

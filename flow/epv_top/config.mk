@@ -87,6 +87,10 @@ export ECO_SLEW_MARGIN ?= 10
 # under 15 ps at the fast corner on the second round's route, and the 6,056 under 20 ps overran the
 # repair's buffer limit (RSZ-0060 after 3,169 buffers)
 export ECO_HOLD_MARGIN ?= 15
+# The check's session holds both corners and chooses the port budgets' reference register nearest the
+# mean at both; the sign-off command chooses at each corner alone. On clean_3's routed top the two read
+# -1.5 and -2.5 ps at the same endpoint, so the check asks 2 ps to spare
+export ECO_CHECK_MARGIN ?= 2
 export ECO_EDITS_TCL = $(PROJECT_ROOT)/flow/epv_top/eco_edits.tcl
 # the reserves of the global route that each ECO round makes afresh
 export ECO_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tcl

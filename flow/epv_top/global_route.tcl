@@ -11,6 +11,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+# the port budgets' reference register, chosen again on the router's parasitics (4_cts.sdc holds the
+# tree stage's choice)
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
