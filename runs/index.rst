@@ -342,6 +342,16 @@ on their typical-only views and are estimates.
      - not run
      - see record
      - slot_lock_1.rst
+   * - port_reference_1
+     - ``epv_top``
+     - probe sessions on clean_3's final top: the port budgets' reference register as the flow and the sign-off command choose it
+     - -1.5 with the SDC read after the SPEF (+11.8 as the flow's check read it, -2.5 sign-off)
+     - -1.5
+     - +11.5
+     - not applicable
+     - not run
+     - no change
+     - port_reference_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second
