@@ -26,9 +26,14 @@ set outside [at_mean_arrival clk]
 # register at most 20 ps ahead of the lane's mean arrival, so the input changes no earlier than
 # 15 ps after it at the fast corner. scan_in comes straight from the top's pins.
 set earliest 15
+# The top captures the lane's outputs later than the lane's mean arrival: in clean_3's flat timing
+# the lanes alone held up to 90.5 ps more than flat (out_last, slow corner; 64.8 ps fast). Each
+# output but scan_out holds its value 85 ps past the mean arrival.
+set held 85
 
-# reset
-set_input_delay {*}$outside -max 600 [get_ports rst_n]
+# reset, from the top's reset register across the band, which the flat design delivers up to
+# 78.5 ps later than 600 ps (clean_3)
+set_input_delay {*}$outside -max 690 [get_ports rst_n]
 set_input_delay {*}$outside -min $earliest [get_ports rst_n]
 
 # job interface
@@ -36,23 +41,24 @@ set job_inputs [get_ports {job_announce job_valid job_decrypt job_key* job_frame
 set_input_delay {*}$outside -max 600 $job_inputs
 set_input_delay {*}$outside -min $earliest $job_inputs
 set_output_delay {*}$outside -max 600 [get_ports job_taken]
-set_output_delay {*}$outside -min 0 [get_ports job_taken]
+set_output_delay {*}$outside -min -$held [get_ports job_taken]
 
 # page input
 set_input_delay {*}$outside -max 600 [get_ports {in_valid in_data*}]
 set_input_delay {*}$outside -min $earliest [get_ports {in_valid in_data*}]
 set_output_delay {*}$outside -max 600 [get_ports in_credit]
-set_output_delay {*}$outside -min 0 [get_ports in_credit]
+set_output_delay {*}$outside -min -$held [get_ports in_credit]
 
 # page output and completion
 set page_outputs [get_ports {out_valid out_data* out_last done_valid done_tag_ok}]
 set_output_delay {*}$outside -max 600 $page_outputs
-set_output_delay {*}$outside -min 0 $page_outputs
+set_output_delay {*}$outside -min -$held $page_outputs
 set_input_delay {*}$outside -max 600 [get_ports out_credit]
 set_input_delay {*}$outside -min $earliest [get_ports out_credit]
 
-# scan chains
-set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+# scan chains; scan_in reaches a lane from the top's north pins up to 46.3 ps later than 600 ps
+# (clean_3)
+set_input_delay {*}$outside -max 640 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -26,6 +26,11 @@ set outside [at_mean_arrival clk]
 # register at most 20 ps ahead of the lane's mean arrival, so the input changes no earlier than
 # 15 ps after it at the fast corner. scan_in comes straight from the top's pins.
 set earliest 15
+# The top captures the lane's outputs later than the lane's mean arrival: in clean_3's flat timing,
+# shift mode, the lanes alone held up to 75.0 ps more than flat (out_last, slow corner). Each output
+# but scan_out holds its value 60 ps past the mean arrival, which the functional mode's 85 ps
+# covers, since this mode reads the outputs' hold about 19 ps lower at the fast corner.
+set held 60
 
 # reset
 set_input_delay {*}$outside -max 6000 [get_ports rst_n]
@@ -36,18 +41,18 @@ set job_inputs [get_ports {job_announce job_valid job_decrypt job_key* job_frame
 set_input_delay {*}$outside -max 6000 $job_inputs
 set_input_delay {*}$outside -min $earliest $job_inputs
 set_output_delay {*}$outside -max 6000 [get_ports job_taken]
-set_output_delay {*}$outside -min 0 [get_ports job_taken]
+set_output_delay {*}$outside -min -$held [get_ports job_taken]
 
 # page input
 set_input_delay {*}$outside -max 6000 [get_ports {in_valid in_data*}]
 set_input_delay {*}$outside -min $earliest [get_ports {in_valid in_data*}]
 set_output_delay {*}$outside -max 6000 [get_ports in_credit]
-set_output_delay {*}$outside -min 0 [get_ports in_credit]
+set_output_delay {*}$outside -min -$held [get_ports in_credit]
 
 # page output and completion
 set page_outputs [get_ports {out_valid out_data* out_last done_valid done_tag_ok}]
 set_output_delay {*}$outside -max 6000 $page_outputs
-set_output_delay {*}$outside -min 0 $page_outputs
+set_output_delay {*}$outside -min -$held $page_outputs
 set_input_delay {*}$outside -max 6000 [get_ports out_credit]
 set_input_delay {*}$outside -min $earliest [get_ports out_credit]
 

@@ -26,14 +26,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n lookup_* u
 set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
+# The top captures the slot cache's outputs later than its mean arrival: in clean_3's flat timing the
+# slot cache alone held up to 55.1 ps more than flat (resp_nonce, slow corner; line_req_data 51.9 ps).
+# Each output but scan_out holds its value 50 ps past the mean arrival.
+set held 50
 
 # reset
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# lookup from the tracker's lookup register, which also loads the tracker's entries
+# lookup from the tracker's lookup register, which also loads the tracker's entries; lookup_frame
+# arrives up to 49.2 ps later than 450 ps in the flat design (clean_3)
 set lookup_inputs [get_ports lookup_*]
-set_input_delay {*}$outside -max 450 $lookup_inputs
+set_input_delay {*}$outside -max 490 $lookup_inputs
 set_input_delay {*}$outside -min 0 $lookup_inputs
 
 # updates and flush from the tracker in the middle of the band
@@ -41,21 +46,25 @@ set tracker_inputs [get_ports {update_* flush_valid}]
 set_input_delay {*}$outside -max 250 $tracker_inputs
 set_input_delay {*}$outside -min 0 $tracker_inputs
 
-# responses decoded by the top's tracker and dispatch logic before they are registered
+# responses decoded by the top's tracker and dispatch logic before they are registered; resp_valid
+# leaves 29.4 ps less than 700 ps to the slot cache in the flat design (clean_3)
 set tracker_outputs [get_ports {resp_* flush_done}]
-set_output_delay {*}$outside -max 700 $tracker_outputs
-set_output_delay {*}$outside -min 0 $tracker_outputs
+set_output_delay {*}$outside -max 720 $tracker_outputs
+set_output_delay {*}$outside -min -$held $tracker_outputs
 
 # tag clear status to the command interface at the west end
 set_output_delay {*}$outside -max 300 [get_ports init_done]
-set_output_delay {*}$outside -min 0 [get_ports init_done]
+set_output_delay {*}$outside -min -$held [get_ports init_done]
 
-# line requests and fills at the serializer below the south edge
+# line requests and fills at the serializer below the south edge. The requests enter the serializer's
+# request buffer and beat logic, not a register beside the pin: the flat design leaves them up to
+# 249.9 ps less than a 200 ps budget did (line_req_beat, clean_3), so the budget is 450 ps. The fills
+# arrive up to 61.9 ps later than 150 ps (fill_data), so theirs is 210 ps.
 set serializer_outputs [get_ports {line_req_valid line_req_write line_req_addr* line_req_beat* line_req_data* fill_credit}]
-set_output_delay {*}$outside -max 200 $serializer_outputs
-set_output_delay {*}$outside -min 0 $serializer_outputs
+set_output_delay {*}$outside -max 450 $serializer_outputs
+set_output_delay {*}$outside -min -$held $serializer_outputs
 set serializer_inputs [get_ports {line_req_credit fill_valid fill_addr* fill_beat* fill_data*}]
-set_input_delay {*}$outside -max 150 $serializer_inputs
+set_input_delay {*}$outside -max 210 $serializer_inputs
 set_input_delay {*}$outside -min 0 $serializer_inputs
 
 # scan chains, straight from and to the top's pins

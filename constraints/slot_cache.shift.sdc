@@ -26,6 +26,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n lookup_* u
 set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
+# each output but scan_out holds its value 50 ps past the mean arrival, as in the functional mode
+# (clean_3's flat timing in this mode: up to 50.9 ps, resp_nonce)
+set held 50
 
 # every port against the tester clock
 set inputs [get_ports {rst_n lookup_* update_* flush_valid line_req_credit fill_valid fill_addr* fill_beat* fill_data*}]
@@ -33,7 +36,7 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set outputs [get_ports {init_done resp_* flush_done line_req_valid line_req_write line_req_addr* line_req_beat* line_req_data* fill_credit}]
 set_output_delay {*}$outside -max 4000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min -$held $outputs
 
 # scan chains, with the top's wiring from and to its pins beyond the tester's 4 ns
 set_input_delay {*}$outside -max 4300 [get_ports scan_in*]

@@ -80,8 +80,10 @@ across its edge.
 The budget is rounded down to 15 ps. With 0 ps the lane repaired hold
 against data that the top cannot deliver so early, which put 1,976 buffers
 on its port inputs. ``scan_in`` comes straight from the top's pins and keeps
-0 ps. The outputs keep a minimum of 0 ps, which the lane's own clock to
-output and port buffer cover.
+0 ps. Each output but ``scan_out`` must hold its value 85 ps past the
+lane's mean arrival (a minimum output delay of -85 ps), because the top
+captures the outputs later than that arrival; the figure is measured,
+below.
 
 The top must meet the matching budget: no lane input other than
 ``scan_in`` may change earlier than 15 ps after the lane's mean clock
@@ -101,25 +103,25 @@ against the lane's Liberty view covers this budget.
      - output max / min (ps)
    * - reset
      - ``rst_n``
-     - 600 / 15
+     - 690 / 15
      -
    * - job
      - ``job_announce``, ``job_valid``, ``job_decrypt``, ``job_key``,
        ``job_frame``, ``job_nonce``, ``job_taken``
      - 600 / 15
-     - 600 / 0
+     - 600 / -85
    * - page input
      - ``in_valid``, ``in_data``, ``in_credit``
      - 600 / 15
-     - 600 / 0
+     - 600 / -85
    * - page output and completion
      - ``out_valid``, ``out_data``, ``out_last``, ``out_credit``,
        ``done_valid``, ``done_tag_ok``
      - 600 / 15
-     - 600 / 0
+     - 600 / -85
    * - scan
      - ``scan_in``, ``scan_out``
-     - 600 / 0
+     - 640 / 0
      - 600 / 0
 
 Inputs are driven by a ``BUFx4_ASAP7_75t_R``, the clock included, and
@@ -132,19 +134,28 @@ middle of the band are closer to some lanes than to others, and a budget
 that is too generous for a short wire hides up to 65 ps of flat-timing
 slack.
 
-Measured against the routed top (flat timing on the final databases,
-flat_3), the output minimum of 0 ps is too generous: the top's registers
-that capture ``out_data``, ``out_last``, ``job_taken``, ``in_credit``,
-``done_valid`` and ``done_tag_ok`` are clocked later than the lane's mean
-arrival by more than the top's wires and repeaters delay the data, so the
-lane alone reports up to 107.8 ps more hold slack than flat at the slow
-corner (``out_last``) and up to 66.0 ps at the fast corner. Flat hold is met
-(+6.3 ps at the fast corner), but the specification's 20 ps allowance is
-not. One output budget serves both corners, and for 38 of these outputs the
-budget that brings the slow corner within 20 ps leaves their hold alone
-negative at the fast corner. Closing it needs either more hold delay at
-those outputs inside the lane or the top's capturing registers clocked
-closer to the lanes' mean; both change a layout, and neither is made yet.
+Measured against the routed top, the first budgets were too generous on
+three counts, and the table above holds the corrected figures. In clean_3's
+flat timing (the release run's databases, every mode at both corners):
+
+- The top's registers that capture ``out_data``, ``out_last``,
+  ``out_valid``, ``job_taken``, ``in_credit``, ``done_valid`` and
+  ``done_tag_ok`` are clocked later than the lane's mean arrival by more
+  than the top's wires and repeaters delay the data. With a minimum output
+  delay of 0 ps the lane alone held up to 90.5 ps more than flat at the slow
+  corner (``out_last``; 86.9 ps on ``out_data``) and up to 64.8 ps at the fast
+  corner. The minimum is now -85 ps, which the lane meets with hold delay at
+  its outputs; the setup side of these outputs has over 200 ps to spare
+  alone. One budget serves both corners, so the fast corner is held more
+  strictly than the flat design needs.
+- ``rst_n`` reaches the lanes from the top's reset register across the band
+  up to 78.5 ps later than 600 ps: the budget is 690 ps, against the lane's
+  199.8 ps of slack alone on it.
+- ``scan_in`` reaches the lanes from the top's north pins up to 46.3 ps
+  later than 600 ps: 640 ps.
+
+Before the correction, on the closed layouts (flat_3), the same outputs
+were up to 107.8 ps optimistic.
 
 Modes
 -----
@@ -152,7 +163,12 @@ Modes
 In the ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis. In the ``shift`` mode the clock is 10 ns, both are held at 1, and
 the budgets are 6000 ps, the same 60% of the period, with the same minimum
-delays. The implementation flow
+delays except at the outputs: there each output but ``scan_out`` holds its
+value 60 ps past the mean arrival, since clean_3's flat timing in this mode
+found the lanes alone up to 75.0 ps optimistic (``out_last``, slow corner).
+The functional mode's 85 ps covers it: this mode reads the outputs' hold
+about 19 ps lower at the fast corner, because ``test_mode`` opens the clock
+gates and moves the mean. The implementation flow
 reads the ``func`` constraints with ``scan_en`` left free, so that the shift
 paths between neighbouring scan flops get hold repair at the functional
 clock, with the enable's own setup at 1 ns set aside because it only ever

@@ -81,7 +81,7 @@ Slot cache ports
      - lookup register of the command tracker, in the band, which also loads the tracker's 16 entries
      - 100 um
      - 389 ps
-     - 450 ps
+     - 490 ps
    * - ``update_*``, ``flush_valid``
      - in
      - tracker, middle of the band
@@ -93,7 +93,7 @@ Slot cache ports
      - tracker and dispatch registers, behind the top's response decode
      - 100 um
      - 670 ps
-     - 700 ps
+     - 720 ps
    * - ``init_done``
      - out
      - command interface, west end of the band
@@ -105,13 +105,13 @@ Slot cache ports
      - slot-line serializer, top strip, behind its request count
      - 40 um
      - 160 ps
-     - 200 ps
+     - 450 ps
    * - ``line_req_credit``, ``fill_*``
      - in
      - slot-line serializer, top strip
      - 40 um
      - 130 ps
-     - 150 ps
+     - 210 ps
    * - ``rst_n``
      - in
      - registered reset, next to the reset synchronizer
@@ -141,29 +141,37 @@ fans out to the tracker's entries, and the scan pins carry the top's wiring
 from the north edge behind the pin's own delay. The slot cache registers
 each of these inputs at once, so the larger budgets cost it nothing.
 
-Every budget is at least its estimate, so the slot cache's own slack on a
-boundary path is never better than its flat slack, which keeps the two
-within the 20 ps allowed. The minimum delay of every input and output is 0,
-which leaves the hold side of each port to the slot cache alone.
+Every budget was first set at least at its estimate, so that the slot
+cache's own slack on a boundary path would never be better than its flat
+slack, with a minimum delay of 0 on every input and output. Measured
+against the routed top (clean_3's flat timing, every mode at both corners),
+that did not hold for every port, and the table above holds the corrected
+figures:
 
-Measured against the routed top (flat timing on the final databases,
-flat_3), this no longer holds for every port. The line requests leave the
-slot cache into the serializer's request buffer and beat logic, not into a
-register beside the pin: the slot cache alone reports up to 234.0 ps more
-setup slack than flat on ``line_req_data``, ``line_req_beat``,
-``line_req_valid`` and ``line_req_write``, which puts their outside delay
-near 415 ps rather than 200 ps. Their hold side is also optimistic
-(``line_req_addr`` up to 80.3 ps, ``line_req_write`` 63.0 ps at the slow
-corner), which a minimum output delay of about -61 ps and -44 ps would
-follow while the slot cache alone keeps at least 35 ps of hold at the fast
-corner. The inputs ``fill_data``, ``fill_addr`` and ``lookup_frame`` and the
-outputs ``resp_entry`` and ``resp_valid`` are 24.7 to 76.9 ps optimistic.
-These are constraint changes that leave the layout as it is; they are not
-made yet, since each asks for the slot cache's whole sign-off run again.
+- The line requests leave the slot cache into the serializer's request
+  buffer and beat logic, not into a register beside the pin: with 200 ps
+  the slot cache alone read up to 249.9 ps more setup slack than flat
+  (``line_req_beat``; ``line_req_write`` 227.3, ``line_req_valid`` 211.1 ps).
+  The budget is 450 ps, against 604.6 ps of slack alone on that pin.
+- The fills arrive up to 61.9 ps after 150 ps (``fill_data``): 210 ps.
+- ``lookup_frame`` arrives up to 49.2 ps after 450 ps: 490 ps.
+- ``resp_valid`` leaves 29.4 ps less than 700 ps outside (``resp_entry``
+  21.6 ps): 720 ps.
+- The top captures the outputs later than the slot cache's mean arrival:
+  with a minimum output delay of 0 the slot cache alone held up to 55.1 ps
+  more than flat (``resp_nonce``; ``line_req_data`` 51.9, ``flush_done`` 30.7,
+  ``line_req_addr`` 27.2 ps). Each output but ``scan_out`` now holds its
+  value 50 ps past the mean arrival (-50 ps), in both modes (the shift
+  mode's largest was 50.9 ps). The slot cache alone keeps most of these
+  with its own clock to output; a few ``resp_nonce`` bits take hold delay.
+
+On the closed layouts (flat_3) the same classes were up to 234.0 ps
+(setup) and 80.3 ps (hold) optimistic.
 
 The slot cache sees the top's repeaters as its drivers (``BUFx4``) and a
 load of 4 fF on each output. In shift mode every port of the slot cache has
-4,000 ps of the 10 ns tester clock outside it, as at the top pins.
+4,000 ps of the 10 ns tester clock outside it, as at the top pins, and
+the outputs the same -50 ps minimum.
 
 Top pins
 --------
