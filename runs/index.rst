@@ -352,6 +352,16 @@ on their typical-only views and are estimates.
      - not run
      - no change
      - port_reference_1.rst
+   * - clean_4
+     - every level
+     - a clean ``make signoff`` of 89250bc with the reference-register fix and the slot cache's tree and read-data changes
+     - lane met, slot cache met, top met (sign-off)
+     - 0
+     - top -2.4 (sign-off, fast; ECO round undone)
+     - 0 (global route)
+     - slot cache 2 spacing markers; lane SIGNOFF PASS, slot cache and top SIGNOFF FAIL
+     - see record
+     - clean_4.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

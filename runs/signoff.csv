@@ -17,31 +17,31 @@ cipher_lane,wire_length_um,113400
 epv_top,bench_block_cycles,10
 epv_top,bench_slot_hit_cycles,8
 epv_top,bench_throughput_gbps,50.72
-epv_top,cell_area_um2,4660.99
+epv_top,cell_area_um2,4483.07
 epv_top,core_area_um2,49224.6
 epv_top,die_area_um2,50239.8
 epv_top,excepted_endpoints,320
 epv_top,exceptions,14
-epv_top,hold_slack_ns,0.011468
+epv_top,hold_slack_ns,-0.010312
 epv_top,max_delays_ns,1
 epv_top,period_ns,1
-epv_top,power_mw,41.7751
-epv_top,setup_slack_ns,-0.002473
+epv_top,power_mw,41.8332
+epv_top,setup_slack_ns,0.005208
 epv_top,synth_cells,20324
-epv_top,timed_endpoints,33422
-epv_top,wire_length_um,325944
+epv_top,timed_endpoints,33416
+epv_top,wire_length_um,339140
 slot_cache,bench_block_cycles,10
 slot_cache,bench_slot_hit_cycles,8
 slot_cache,bench_throughput_gbps,50.72
-slot_cache,cell_area_um2,2651.8
+slot_cache,cell_area_um2,2661.16
 slot_cache,core_area_um2,12065.6
 slot_cache,die_area_um2,12553.4
 slot_cache,excepted_endpoints,0
 slot_cache,exceptions,4
-slot_cache,hold_slack_ns,0.009489
+slot_cache,hold_slack_ns,0.009023
 slot_cache,period_ns,1
-slot_cache,power_mw,3.11785
-slot_cache,setup_slack_ns,0.001313
+slot_cache,power_mw,3.38877
+slot_cache,setup_slack_ns,0.014247
 slot_cache,synth_cells,13865
 slot_cache,timed_endpoints,15875
-slot_cache,wire_length_um,197499
+slot_cache,wire_length_um,198578

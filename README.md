@@ -59,6 +59,16 @@ corner; runs/slot_clock_1.rst), and the cells that join both channels' read
 data leave the SRAM rows before the resize (the lock table +21.5 to +34.2 ps
 after the global route's repair; runs/slot_lock_1.rst).
 
+A second clean run, clean_4 (runs/clean_4.rst, from 89250bc, after the fix
+of the flow's port-budget reference in runs/port_reference_1.rst), gives
+SIGNOFF PASS at `cipher_lane` only: the slot cache meets every timing limit
+but keeps two routing spacing markers, and the top's ECO loop undid its one
+round (its score compares only setup and hold), which left 87 slew misses,
+hold -2.4 ps and rst_n removal -10.3 ps in shift mode. Its figures are in
+`signoff/pending` and `runs/signoff.csv`; release 1.0 stays on clean_3. The
+port budgets corrected from clean_3's flat timing (Port budgets) are on main
+and have not yet been through a whole run.
+
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
 cache carries 128-bit beats (68954c7, design review R28), because 1,087
