@@ -5,7 +5,10 @@ One ``make signoff`` from a clean clone of 89250bc (the flow's port
 budgets' reference register chosen after parasitics, runs/port_reference_1.rst;
 the slot cache's tree and read-data placement changes of slot_clock_1 and
 slot_lock_1), with an empty build folder, on 15 cores: 09:05 to 14:28,
-5 h 23 min. Nothing was changed during the run. Release 1.0 stays on
+5 h 23 min. Nothing was changed during the run.
+The top's tree stage (``flow/epv_top/post_cts.tcl``) still read the SDC
+before its placement estimate in this run: that one change of the fix was
+left out of 17bcd0b and is committed after the run. Release 1.0 stays on
 clean_3: this run is not better at the top.
 
 Timeline

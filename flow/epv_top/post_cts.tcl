@@ -1,10 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/epv_top/clock_branches.tcl
 source $::env(PROJECT_ROOT)/flow/common/enable_buffers.tcl
 
-# port budgets now count from the built tree's mean arrival, so the SDC is read again before repair
+# port budgets now count from the built tree's mean arrival, so the SDC is read again before repair,
+# after the estimate: the register nearest the mean is chosen on the parasitics that the session holds
 set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
 estimate_parasitics -placement
+source $::env(LEVEL_SDC)
 repair_timing_helper -setup
 
 # The gated and ungated registers meet the same mean at both corners (within 1 ps on the first
