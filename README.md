@@ -67,7 +67,9 @@ round (its score compares only setup and hold), which left 87 slew misses,
 hold -2.4 ps and rst_n removal -10.3 ps in shift mode. Its figures are in
 `signoff/pending` and `runs/signoff.csv`; release 1.0 stays on clean_3. The
 port budgets corrected from clean_3's flat timing (Port budgets) are on main
-and have not yet been through a whole run.
+and have not yet been through a whole run. The lane's flow alone with them (a9e097e, 4
+threads) ends at setup +35.7 ps and hold +0.8 ps in the flow's final report;
+its sign-off was not run.
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
