@@ -27,11 +27,24 @@ VIEW_SESSION = openroad -exit -no_init -threads $(NUM_CORES) flow/common/write_v
 #
 # A detailed route that stops among the kept wires is taken again once with the wires that $(6) names
 # (ECO_WIRES_KEPT): in clean_3's slot cache the router found no access point on a register's D pin
-# next to a new hold buffer (DRT-1231). A round that fails after that, or that leaves the worse of
-# setup and hold below where it stood before it, is undone (its input database and global route are
-# put back) and ends the loop: clean_2's slot cache went from -7.2 to -13.4 ps in its second round.
+# next to a new hold buffer (DRT-1231). A round that fails after that, or whose check scores worse than
+# the check before it, is undone (its input database and global route are put back) and ends the loop:
+# clean_2's slot cache went from -7.2 to -13.4 ps in its second round. The score (eco_score) counts
+# every limit the check reads: first how many of setup, hold, slew, capacitance and clock slew are
+# missed, then the sum of the setup and hold misses in ps and the slew, capacitance and clock pin
+# counts. Scored on the worse of setup and hold alone, clean_4's top undid a round that had taken
+# hold from -2.4 to +13.3 ps and 87 slew violations to none, for setup +4.7 to -2.9 ps.
 # Only a failed extraction stops the level, and it moves the routed database aside
 # (5_route_failed.odb) so that no later target takes it for a finished route.
+# the score of an ECO check's status line (5_route_eco_status.txt): "misses deficit", lower is better
+eco_score = awk '{ for (i = 1; i < NF; i++) { if ($$i == "setup") s = $$(i + 1) + 0; if ($$i == "hold") h = $$(i + 1) + 0; \
+	    if ($$(i + 1) == "slew" && $$(i + 2) == "and") n = $$i + 0; \
+	    if ($$(i + 1) == "capacitance") c = $$i + 0; if ($$(i + 1) == "clock" && $$(i + 2) == "pins") k = $$i + 0 } \
+	  if (NF < 20) { print "eco score: unparsed status line: " $$0 > "/dev/stderr"; exit 1 } \
+	  print (s < 0) + (h < 0) + (n > 0) + (c > 0) + (k > 0), (s < 0 ? -s : 0) + (h < 0 ? -h : 0) + n + c + k } \
+	  END { if (NR != 1) { print "eco score: " NR " status lines, not one" > "/dev/stderr"; exit 1 } }' $(1)
+# true when score $(1) is worse than score $(2)
+eco_worse = awk -v a="$(1)" -v b="$(2)" 'BEGIN { split(a, x, " "); split(b, y, " "); exit !(x[1] > y[1] || (x[1] == y[1] && x[2] > y[2])) }'
 eco_undo = { echo "eco round $$round: $(2); its input is kept"; cp -f $(1)/5_route_eco_in.odb $(1)/5_route.odb; cp -f $(1)/5_1_grt_eco_in.odb $(1)/5_1_grt.odb; }
 
 define eco_rounds
@@ -41,10 +54,9 @@ define eco_rounds
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt > /dev/null \
 	    || { tail -5 $(4)/5_4_eco_check_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  echo "eco check $$round: $$(cat $(3)/5_route_eco_status.txt)"; \
-	  score=$$(awk '{for (i = 1; i < NF; i++) { if ($$i == "setup") s = $$(i + 1); if ($$i == "hold") h = $$(i + 1) } \
-	    print (s + 0 < h + 0) ? s + 0 : h + 0}' $(3)/5_route_eco_status.txt); \
-	  if [ $$round -gt 1 ] && awk -v a="$$score" -v b="$$best" 'BEGIN { exit !(a < b) }'; then \
-	    echo "eco check $$round: $$score ps is worse than $$best ps before the round"; \
+	  score=$$($(call eco_score,$(3)/5_route_eco_status.txt)) || exit 1; \
+	  if [ $$round -gt 1 ] && $(call eco_worse,$$score,$$best); then \
+	    echo "eco check $$round: score $$score (limits missed, then ps and counts) is worse than $$best before the round"; \
 	    $(call eco_undo,$(3),the round made the check worse); break; \
 	  fi; \
 	  best=$$score; \

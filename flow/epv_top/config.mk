@@ -70,6 +70,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/epv_top/global_route_rules.tc
 # The detailed router's rounds after the 20th clear a handful of markers each, and the stage must end
 # in time for fill and GDS; what is left is reported.
 export DETAILED_ROUTE_END_ITERATION = 20
+# markers left after the passes: the router once more on the routed database (flow/common/route_markers.tcl)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_markers.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/epv_top/final_rc.tcl
 # the timing ECO on the routed database (make top-eco) may use the hold delay cells, and makes the
 # top's own edits first

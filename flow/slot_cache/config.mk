@@ -82,6 +82,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose -allow_congestion
 # the first route's passes took 18, 21, 14, 8 and then 3 to 4 minutes each, so ten passes bound the
 # detailed route to about 90 minutes; what is left after them stays in 5_route_drc.rpt
 export DETAILED_ROUTE_END_ITERATION ?= 10
+# markers left after the passes: the router once more on the routed database (flow/common/route_markers.tcl)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_markers.tcl
 
 # final
 # the fakerams have no layout, so the stream keeps their outline only
