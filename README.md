@@ -63,7 +63,7 @@ A second clean run, clean_4 (runs/clean_4.rst, from 89250bc, after the fix
 of the flow's port-budget reference in runs/port_reference_1.rst), gives
 SIGNOFF PASS at `cipher_lane` only: the slot cache meets every timing limit
 but keeps two routing spacing markers, and the top's ECO loop undid its one
-round (its score compares only setup and hold), which left 87 slew misses,
+round (its score then compared only setup and hold; it now counts every limit), which left 87 slew misses,
 hold -2.4 ps and rst_n removal -10.3 ps in shift mode. Its figures are in
 `signoff/pending` and `runs/signoff.csv`; release 1.0 stays on clean_3. The
 port budgets corrected from clean_3's flat timing (Port budgets) are on main
@@ -158,7 +158,7 @@ been run, since the top's run fails.
 | `make four-state` | four-state reset simulation of the whole RTL in Icarus |
 | `make model` | the Murphi protocol models with rumur (outside CI) |
 | `make lane-final`, `make slot-final`, `make top-final` | each level to GDS (`-place`, `-cts`, `-route` stop earlier) |
-| `make slot-eco`, `make top-eco` | timing ECO rounds on a routed database until the flow's own check on the extracted parasitics is met (at most three at the slot cache, two at the top; runs/eco_rounds_1.rst): extraction and check in one session, repair in the next (the placement's estimate, scaled to the round's extraction, on the nets it touches, and the extraction on the rest), the stock detailed route with the untouched wires kept (the top keeps only its clock wires), then threshold swaps for pins left over the slew limit; the route step ends with them. At the slot cache a detailed route that stops among the kept wires is taken again once with every signal wire routed anew, and a round whose repair, route or swaps fail, or that leaves the check worse, is undone and ends the loop. The top's rounds first make its own edits (`flow/epv_top/eco_edits.tcl`: a delay cell at each reset synchronizer flop, the slot cache's clock pad) and mend its tree (clock pins over 62 ps slow, port registers over 45 ps late, inputs' and outputs' registers alike); the slot cache's end by taking out supply vias too close to a signal wire on M4 (`make slot-edge-vias`) |
+| `make slot-eco`, `make top-eco` | timing ECO rounds on a routed database until the flow's own check on the extracted parasitics is met (at most three at the slot cache, two at the top; runs/eco_rounds_1.rst): extraction and check in one session, repair in the next (the placement's estimate, scaled to the round's extraction, on the nets it touches, and the extraction on the rest), the stock detailed route with the untouched wires kept (the top keeps only its clock wires), then threshold swaps for pins left over the slew limit; the route step ends with them. At the slot cache a detailed route that stops among the kept wires is taken again once with every signal wire routed anew, and a round whose repair, route or swaps fail, or that leaves the check worse, is undone and ends the loop; the check's score counts first how many of setup, hold, slew, capacitance and clock slew are missed, then the misses in ps and the counts. A detailed route that ends its passes with markers (either level) has the named signal nets' wires taken out and the router called once more (`flow/common/route_markers.tcl`, runs/route_markers_1.rst). The top's rounds first make its own edits (`flow/epv_top/eco_edits.tcl`: a delay cell at each reset synchronizer flop, the slot cache's clock pad) and mend its tree (clock pins over 62 ps slow, port registers over 45 ps late, inputs' and outputs' registers alike); the slot cache's end by taking out supply vias too close to a signal wire on M4 (`make slot-edge-vias`) |
 | `make lane-views`, `make slot-views` | a partition's LEF and Liberty for the top, one corner a session |
 | `make lane-early`, `make slot-early`, `make top-early` | `signoff run --early` on the placed level |
 | `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
