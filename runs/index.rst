@@ -362,6 +362,16 @@ on their typical-only views and are estimates.
      - slot cache 2 spacing markers; lane SIGNOFF PASS, slot cache and top SIGNOFF FAIL
      - see record
      - clean_4.rst
+   * - route_markers_1
+     - ``slot_cache``
+     - clean_4's slot cache route with two markers: the router called again, the markers' nets routed again, a cell moved off a via stack
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - 2 markers; 1 after the nets' second route; the last cleared in its window after the cell's move
+     - step added
+     - route_markers_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second
