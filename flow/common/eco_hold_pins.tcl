@@ -8,9 +8,15 @@
 set hold_pin_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set hold_pin_serial 0
 set hold_pin_fixes {}
+# The paths' endpoints and slacks are read before any other timing query: a query of a pin's setup
+# slack between two reads of the path list deletes the paths that find_timing_paths returned, and
+# clean_5's slot cache, with 270 hold endpoints left after the repair, crashed on the second read
+# (sta::Properties::getProperty on a deleted path end). clean_4's rounds had left one endpoint.
+set hold_pin_ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 1.0] {
-  set pin [get_property $path endpoint]
-  set slack [get_property $path slack]
+  lappend hold_pin_ends [get_property $path endpoint] [get_property $path slack]
+}
+foreach {pin slack} $hold_pin_ends {
   set count [expr {int(ceil((5.0 - $slack) / 7.0))}]
   if {[get_property $pin slack_max] >= 25.0 * $count + 20.0} {
     lappend hold_pin_fixes [sta::sta_to_db_pin $pin] $count [get_full_name $pin] $slack
