@@ -199,6 +199,61 @@ proc eco_repair {command args} {
   }
 }
 eco_repair repair_design -slew_margin $slew_margin
+# Loads that the slew repair leaves over the limit get a buffer of their own, halfway from their
+# driver to their centre; the legalization below moves it off any macro. In slot_eco_5 (clean_5's slot
+# cache) repair_design counted three such pins repaired and changed nothing: a BUFx5 at (66.9, 17.6)
+# um drove loads 42 um west and 13 um south across the SRAM rows, where no buffer can stand, and left
+# them at 344 to 365 ps against 320 round after round.
+proc eco_slew_violators {} {
+  set pins {}
+  set report $::env(RESULTS_DIR)/5_route_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $stream
+  file delete $report
+  return $pins
+}
+set slew_loads {}
+foreach name [eco_slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set slew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name loads} $slew_loads {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 956 "eco: slew loads of $net_name left, with no single driving pin"
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+  set x [expr {($dx + $sx / double([llength $loads])) / 2.0 / $dbu}]
+  set y [expr {($dy + $sy / double([llength $loads])) / 2.0 / $dbu}]
+  # named here: left to name them, insert_buffer crashed (makeNewInstName, OpenROAD 26Q2)
+  while {[$block findInst eco_slew_buffer_[incr slew_buffers]] ne "NULL"
+         || [$block findNet eco_slew_buffer_${slew_buffers}_out] ne "NULL"} {}
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_buffer_${slew_buffers}_out
+  utl::info FLW 956 [format "eco: %d slew loads of %s behind a buffer at (%.1f, %.1f) um" [llength $loads] $net_name $x $y]
+}
+utl::info FLW 956 "eco: [dict size $slew_loads] nets' loads that the slew repair left behind buffers of their own"
 foreach port $lifted {
   set_case_analysis 0 [get_ports $port]
 }

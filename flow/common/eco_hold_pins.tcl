@@ -19,14 +19,28 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
 foreach {pin slack} $hold_pin_ends {
   set count [expr {int(ceil((5.0 - $slack) / 7.0))}]
   if {[get_property $pin slack_max] >= 25.0 * $count + 20.0} {
-    lappend hold_pin_fixes [sta::sta_to_db_pin $pin] $count [get_full_name $pin] $slack
+    # an output port's stages go between its net and the port (clean_5's slot cache: resp_nonce[32])
+    set term [expr {[$pin is_top_level_port] ? [$block findBTerm [get_full_name $pin]] : [sta::sta_to_db_pin $pin]}]
+    if {$term eq "NULL" || $term eq ""} {
+      utl::error FLW 953 "eco hold: no database terminal for [get_full_name $pin]"
+    }
+    lappend hold_pin_fixes $term $count [get_full_name $pin] $slack
   } else {
     utl::warn FLW 953 [format "eco hold: %s at %.1f ps has too little setup slack for %d stages" [get_full_name $pin] $slack $count]
   }
 }
 foreach {iterm count name slack} $hold_pin_fixes {
   set net [$iterm getNet]
-  set box [[$iterm getInst] getBBox]
+  if {[string match "*dbBTerm*" $iterm]} {
+    # at the port's driver, inside the rows; the placement's legalizer moves it to a free site
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 953 "eco hold: port $name has no driver in the database"
+    }
+    set box [[$driver getInst] getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   $iterm disconnect
   for {set stage 0} {$stage < $count} {incr stage} {
     while {[$block findInst eco_hold_stage_[incr hold_pin_serial]] ne "NULL"} {}
