@@ -372,6 +372,16 @@ on their typical-only views and are estimates.
      - 2 markers; 1 after the nets' second route; the last cleared in its window after the cell's move
      - step added
      - route_markers_1.rst
+   * - clean_5
+     - every level
+     - a clean ``make signoff`` of 16bdf89 with the corrected budgets, the ECO score over every limit and the route marker step
+     - lane met; slot cache -2.7 (no ECO round); top stopped at its global route (-196.1 after the tree)
+     - see record
+     - slot cache -26.2 (sign-off, fast)
+     - top 70 (global route)
+     - slot cache 8 shorts at SRAM pin edges; lane flow finished, slot cache SIGNOFF FAIL, top flow stopped (RSZ-3006)
+     - see record
+     - clean_5.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

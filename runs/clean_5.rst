@@ -1,0 +1,86 @@
+Clean run clean_5
+=================
+
+One ``make signoff`` from a clean clone of 16bdf89, with an empty build
+folder, on 15 cores, started 15:58. It is the first whole run with the port
+budgets corrected from clean_3's flat timing (Port budgets), the ECO check's
+score over every limit and the route marker step (route_markers_1, trials 1
+and 2 only). Nothing was changed in the clone during the run. It is not a
+release run: the slot cache's ECO round crashed and the top's flow stopped at
+its global route.
+
+Timeline
+--------
+
+- Phase 1: lane and slot cache flows and the top's synthesis, 15:58 to
+  18:31. The slot cache's first detailed route took 1 h 29 min, the route
+  marker step included.
+- Phase 2: the top's flow stopped at 19:10, after 3,654 s; the two
+  partitions' sign-off runs went on beside it.
+
+cipher_lane
+-----------
+
+Flow and views finished; the sign-off run's record is in runs/signoff.csv
+(see the closing table below).
+
+slot_cache
+----------
+
+- First detailed route: 6 markers after the ten passes, shorts on M4 between
+  read data wires of g_data[4] (bits 15 and 54) and the SRAM grid's supply
+  rails, at the pin edges of g_data[0] and g_data[4] (x 17.1 to 17.8 um). The
+  route marker step took the two nets' wires out and called the router
+  again: 14 markers in its report.
+- ECO check 1: setup -2.7 ps, hold -26.2 ps (tns -775.4 ps, the fills'
+  SRAM write data and the responses' output hold budget of 50 ps), 11 slew
+  misses.
+- ECO round 1: the hold repair left 270 endpoints (-10.8 ps at resp_nonce[32]),
+  and the hold stage step crashed (signal 11 in the timer's path property
+  read): it read a pin's setup slack between two reads of the path list,
+  which deletes the paths. The loop undid the round. Fixed in bd3a129
+  (runs/slot_eco_5.rst).
+- Sign-off (runs/signoff.csv): SIGNOFF FAIL on ``lvs`` (one short joining
+  VDD, VSS and the two read data nets), ``routing`` (8 Short/M4 markers),
+  ``electrical`` (11 pins over 320 ps at SS, worst 362.6 ps at _12675_/A1)
+  and ``slack`` (setup -2.7 ps at SS; hold -26.2 ps at FF, 14 endpoints;
+  output hold -13.9 ps at resp_nonce[38], 59 of 238 outputs).
+
+epv_top
+-------
+
+The top's flow stopped in its global route stage
+(``flow/epv_top/global_route.tcl``): ``repair_design`` met a dont-touch
+enable buffer of a split clock gate (u_command_tracker.g_entry[5]'s nonce
+gate) and stopped with RSZ-3006. The top was far from clean_4's before that:
+
+==========================================  =============  =============
+figure                                      clean_4        clean_5
+==========================================  =============  =============
+setup after placement (slow)                +42.3 ps       -135.0 ps
+gates split into channel groups             7 (7 copies)   31 (40 copies)
+top registers' clock arrival, tree stage    335 to 433 ps  332 to 610 ps
+mean arrival after the tree steps (slow)    398.7 ps       489.8 ps
+setup after the tree's repair (slow)        -2.5 ps        -196.1 ps
+global route wire length                    390,711 um     720,064 um
+global route overflow                       0              70
+global route time                           22 s           33 min
+==========================================  =============  =============
+
+The placement's worst paths run from the ``slot_line_req_ready`` input to
+the serializer's ``read_line`` registers through long repeated wires; the
+top's global placement had the same wire length (HPWL 226.8 against 228.8 mm
+at the same iteration), and the partitions' LEF views are the same, byte for
+byte. The top's inputs that changed are the partitions' timing views, from
+partitions built to the corrected budgets. Which of their arcs moves the top's
+timing-driven placement is not yet found.
+
+What it decides
+---------------
+
+- The ECO hold stage step must read its paths before any other query (done).
+- A slew miss that ``repair_design`` reports repaired and leaves (the slot
+  cache's net2614, driven across the SRAM rows) needs a buffer of its own
+  (done in c614534, judged in slot_eco_5).
+- The top's placement and tree with the corrected partition views need a
+  cause before the next clean run.

@@ -71,6 +71,19 @@ and have not yet been through a whole run. The lane's flow alone with them (a9e0
 threads) ends at setup +35.7 ps and hold +0.8 ps in the flow's final report;
 its sign-off was not run.
 
+A third clean run, clean_5 (runs/clean_5.rst, from 16bdf89, the first
+whole run with the corrected budgets, the ECO check's score over every limit
+and the route marker step), is not a release run. The lane's flow finished;
+the slot cache's ECO round crashed in its hold stage step (fixed in bd3a129)
+and its database fails `lvs`, `routing`, `electrical` and `slack`; the top's
+flow stopped in its global route stage (RSZ-3006 on a split clock gate's
+dont-touch enable buffer) after a placement at -135 ps and a tree 91 ps
+later than clean_4's, with twice the global route's wire length. The
+partitions' LEF views are unchanged, so the top's placement moved with the
+partitions' new timing views; the cause is open. The slot cache's ECO rounds
+run again on clean_5's database with the fixes (runs/slot_eco_5.rst) routed
+to 0 markers and met setup and hold on the flow's check.
+
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
 cache carries 128-bit beats (68954c7, design review R28), because 1,087
