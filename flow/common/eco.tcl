@@ -199,8 +199,8 @@ proc eco_repair {command args} {
   }
 }
 eco_repair repair_design -slew_margin $slew_margin
-# Loads that the slew repair leaves over the limit get a buffer of their own, halfway from their
-# driver to their centre; the legalization below moves it off any macro. In slot_eco_5 (clean_5's slot
+# Loads that the slew repair leaves over the limit get a buffer of their own, at the standard cell
+# nearest the point halfway from their driver to their centre. In slot_eco_5 (clean_5's slot
 # cache) repair_design counted three such pins repaired and changed nothing: a BUFx5 at (66.9, 17.6)
 # um drove loads 42 um west and 13 um south across the SRAM rows, where no buffer can stand, and left
 # them at 344 to 365 ps against 320 round after round.
@@ -244,8 +244,24 @@ dict for {net_name loads} $slew_loads {
     set sy [expr {$sy + $y}]
   }
   lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
-  set x [expr {($dx + $sx / double([llength $loads])) / 2.0 / $dbu}]
-  set y [expr {($dy + $sy / double([llength $loads])) / 2.0 / $dbu}]
+  set mx [expr {($dx + $sx / double([llength $loads])) / 2.0}]
+  set my [expr {($dy + $sy / double([llength $loads])) / 2.0}]
+  # at the standard cell nearest that point, not over a macro: inside an SRAM's blockage the global
+  # router found no segment to the new buffer's pins and the repair stopped (GRT-0703, slot_eco_5
+  # round 3); the legalization below moves it to a free site
+  set best ""
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $mx) + abs($iy - $my)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set x [expr {$ix / double($dbu)}]
+      set y [expr {$iy / double($dbu)}]
+    }
+  }
   # named here: left to name them, insert_buffer crashed (makeNewInstName, OpenROAD 26Q2)
   while {[$block findInst eco_slew_buffer_[incr slew_buffers]] ne "NULL"
          || [$block findNet eco_slew_buffer_${slew_buffers}_out] ne "NULL"} {}
