@@ -16,13 +16,22 @@ Timeline
   18:31. The slot cache's first detailed route took 1 h 29 min, the route
   marker step included.
 - Phase 2: the top's flow stopped at 19:10, after 3,654 s; the two
-  partitions' sign-off runs went on beside it.
+  partitions' sign-off runs went on beside it (lane 6,329 s, slot cache
+  6,017 s).
+- Phases 3 and 4: the top's sign-off run and the project's scripts, which
+  found no final top database; the run ended at 20:25 (4 h 27 min, exit 2).
+
+Project scripts: four-state passes (it reads the RTL and the synthesized
+netlist); scan shift, SLVT share, floorplan figures, reset window, flat
+timing, the flat clock, IR-HIER and the hand-off views fail for want of the
+top's final database.
 
 cipher_lane
 -----------
 
-Flow and views finished; the sign-off run's record is in runs/signoff.csv
-(see the closing table below).
+SIGNOFF PASS with the corrected budgets: setup +32.6 ps at the slow corner,
+hold +6.8 ps at the fast corner, 3,039 um2 of cells, 8.43 mW (clean_4: +48.9
+and +7.0 ps under the old budgets). Recorded in runs/signoff.csv.
 
 slot_cache
 ----------
@@ -49,7 +58,9 @@ slot_cache
 epv_top
 -------
 
-The top's flow stopped in its global route stage
+SIGNOFF FAIL on every check that reads the final database (24 checks);
+bench, coverage, mutants, size and design pass. The top's flow stopped in its
+global route stage
 (``flow/epv_top/global_route.tcl``): ``repair_design`` met a dont-touch
 enable buffer of a split clock gate (u_command_tracker.g_entry[5]'s nonce
 gate) and stopped with RSZ-3006. The top was far from clean_4's before that:
