@@ -382,6 +382,16 @@ on their typical-only views and are estimates.
      - slot cache 8 shorts at SRAM pin edges; lane flow finished, slot cache SIGNOFF FAIL, top flow stopped (RSZ-3006)
      - see record
      - clean_5.rst
+   * - slot_eco_5
+     - ``slot_cache``
+     - ECO rounds again on clean_5's slot cache after its first route, with the hold stage fix and the slew buffers
+     - +20.7 (flow's check)
+     - not recorded
+     - +1.2 (flow's check)
+     - not applicable
+     - 0 markers after the ECO route
+     - see record
+     - slot_eco_5.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

@@ -1,0 +1,47 @@
+Run record slot_eco_5
+=====================
+
+What: the slot cache's ECO rounds run again (``make slot-eco``, 4 threads)
+on a copy of clean_5's slot cache after its first route (the database the
+loop had put back when round 1 crashed), with the hold stage fix of bd3a129
+and, from round 3 on, the slew buffers of c614534 (3c38d6b from round 4). It is a trial: its
+database did not go through the sign-off command, and the figures are the
+flow's own check on extracted parasitics.
+
+Rounds
+------
+
+1. Repair: 168 hold buffers from the repair, which stopped at -10.8 ps
+   ("Unable to repair all hold checks within margin"); then 28 endpoints,
+   outputs of resp_nonce among them, took BUFx2 stages at their own pin
+   (output ports between their net and the port). 253 cells added. The
+   detailed route with every untouched wire kept: 1,042 markers after its
+   first pass, 0 after the sixth (36.5 minutes). The six markers of the
+   first route, shorts at the SRAM pin edges, were repaired with it.
+   Threshold swaps: one driver.
+   Check 2: setup +11.1 ps, hold +1.2 ps, 3 pins over the slew limit
+   (_12675_/A1, place2614/A and _14348_/B on net2614, 344 to 365 ps).
+2. net2614 is driven by a BUFx5 (SLVT, no faster flavour) at (66.9, 17.6) um
+   to loads at (24.3, 23.8), (24.5, 10.3), (59.8, 4.3), (35.9, 57.2) and
+   (67.1, 55.4) um, across the SRAM rows where no buffer can stand. The slew
+   repair counted its three pins repaired and changed nothing. Round 2
+   resized 7 cells for setup and left the three pins.
+3. With c614534, the three loads got a BUFx4f halfway from the driver, at
+   (51.6, 15.2) um, over g_data[2]: the repair then stopped at GRT-0703 (no
+   route segment to the new buffer's pin inside the SRAM's blockage) and the
+   loop undid the round. Fixed in 3c38d6b: the buffer goes to the standard
+   cell nearest the halfway point, and the legalization moves it to a free
+   site.
+4. ``make slot-eco`` again on round 2's database (6 threads, one round): the
+   buffer at (51.8, 8.1) um, 0 slew misses on the repair's estimate, 0
+   markers after the detailed route, and the check met: setup +20.7 ps, hold
+   +1.2 ps, no slew, capacitance or clock slew miss. The edge via step took
+   none out.
+
+Result
+------
+
+On clean_5's slot cache, the ECO rounds with bd3a129 and 3c38d6b end with
+every limit of the flow's check met and a route with 0 markers, where the
+clean run's own loop crashed in round 1. The database's sign-off run is
+recorded below when it ends; the next clean run is the test.
