@@ -83,8 +83,17 @@ the serializer's ``read_line`` registers through long repeated wires; the
 top's global placement had the same wire length (HPWL 226.8 against 228.8 mm
 at the same iteration), and the partitions' LEF views are the same, byte for
 byte. The top's inputs that changed are the partitions' timing views, from
-partitions built to the corrected budgets. Which of their arcs moves the top's
-timing-driven placement is not yet found.
+partitions built to the corrected budgets (the synthesized netlist differs
+only in its source attributes, and the floorplan database is the same, byte
+for byte).
+
+Trial top_views_1 (after the run, 11 threads): the top's placement stages
+run again from clean_5's floorplan with clean_4's partition views give a
+global placement identical, byte for byte, to clean_4's, and +42.3 ps after
+detailed placement. So the top's timing-driven placement follows the
+partitions' timing views, and clean_5's views (3,011 changed lines in the
+lane's slow view, 2,566 in the slot cache's) moved it; which arcs do is not
+yet found.
 
 What it decides
 ---------------
@@ -93,5 +102,6 @@ What it decides
 - A slew miss that ``repair_design`` reports repaired and leaves (the slot
   cache's net2614, driven across the SRAM rows) needs a buffer of its own
   (done in c614534, judged in slot_eco_5).
-- The top's placement and tree with the corrected partition views need a
-  cause before the next clean run.
+- The top's placement follows the partitions' timing views (top_views_1);
+  the arcs of clean_5's views that move it must be found before the next
+  clean run.

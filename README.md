@@ -79,9 +79,10 @@ the slot cache's ECO round crashed in its hold stage step (fixed in bd3a129)
 and its database fails `lvs`, `routing`, `electrical` and `slack`; the top's
 flow stopped in its global route stage (RSZ-3006 on a split clock gate's
 dont-touch enable buffer) after a placement at -135 ps and a tree 91 ps
-later than clean_4's, with twice the global route's wire length. The
-partitions' LEF views are unchanged, so the top's placement moved with the
-partitions' new timing views; the cause is open. The slot cache's ECO rounds
+later than clean_4's, with twice the global route's wire length. With
+clean_4's partition views the same floorplan places exactly as in clean_4
+(+42.3 ps), so the top's placement moved with the partitions' new timing
+views; which arcs move it is open. The slot cache's ECO rounds
 run again on clean_5's database with the fixes (runs/slot_eco_5.rst) routed
 to 0 markers and met setup and hold on the flow's check.
 
