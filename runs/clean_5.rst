@@ -92,8 +92,18 @@ run again from clean_5's floorplan with clean_4's partition views give a
 global placement identical, byte for byte, to clean_4's, and +42.3 ps after
 detailed placement. So the top's timing-driven placement follows the
 partitions' timing views, and clean_5's views (3,011 changed lines in the
-lane's slow view, 2,566 in the slot cache's) moved it; which arcs do is not
-yet found.
+lane's slow view, 2,566 in the slot cache's) moved it.
+
+What changed in the views (the largest value of each arc's tables, slow
+corner, clean_4 to clean_5): the lane's clock-to-output arcs at out_data grew
+by 220 to 245 ps (out_data[17]: 594.8 to 839.7 ps), the delay that the lane
+now puts on its outputs to hold them 85 ps past its mean arrival (its output
+budget of -max 600 ps still passes); the slot cache's line request data arcs
+grew by up to 104 ps, and line_req_credit's setup arc moved by 127 ps. The
+top's timing-driven placement weights the nets that these arcs make
+critical. The corrected output hold budgets are met inside the partitions
+with delay that also counts at the slow corner; the hold they stand for is
+the top's late capture, which the top's own tree can take instead.
 
 What it decides
 ---------------
@@ -102,6 +112,9 @@ What it decides
 - A slew miss that ``repair_design`` reports repaired and leaves (the slot
   cache's net2614, driven across the SRAM rows) needs a buffer of its own
   (done in c614534, judged in slot_eco_5).
-- The top's placement follows the partitions' timing views (top_views_1);
-  the arcs of clean_5's views that move it must be found before the next
-  clean run.
+- The top's placement follows the partitions' timing views (top_views_1),
+  and clean_5's lane views carry up to 245 ps more clock-to-output delay for
+  the 85 ps output hold budget. The next run needs that hold met where the
+  top captures (its capture registers' clocks, or delay on the top's side of
+  the channel), with the lane's output hold budget back where its delay does
+  not cost the top's setup.
