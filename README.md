@@ -82,7 +82,9 @@ dont-touch enable buffer) after a placement at -135 ps and a tree 91 ps
 later than clean_4's, with twice the global route's wire length. With
 clean_4's partition views the same floorplan places exactly as in clean_4
 (+42.3 ps), so the top's placement moved with the partitions' new timing
-views; which arcs move it is open. The slot cache's ECO rounds
+views: the lane's clock-to-output arcs grew by up to 245 ps at the slow
+corner, the delay that meets its new 85 ps output hold budget. That hold
+belongs at the top's capture side; it is open. The slot cache's ECO rounds
 run again on clean_5's database with the fixes (runs/slot_eco_5.rst) routed
 to 0 markers and met setup and hold on the flow's check.
 
