@@ -32,27 +32,43 @@ foreach {pin slack} $hold_pin_ends {
 foreach {iterm count name slack} $hold_pin_fixes {
   set net [$iterm getNet]
   if {[string match "*dbBTerm*" $iterm]} {
-    # at the port's driver, inside the rows; the placement's legalizer moves it to a free site
+    # An output port keeps its net, which carries the port's name in the netlist: the stages go
+    # between the port's driver and that net. Moving the port onto the last stage's net instead left
+    # the driver's net under the port's name, and the written netlist joined both (slot_eco_5's
+    # sign-off: 28 loops and 28 nets with two drivers at resp_nonce).
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       utl::error FLW 953 "eco hold: port $name has no driver in the database"
     }
     set box [[$driver getInst] getBBox]
+    while {[$block findNet eco_hold_stage_[incr hold_pin_serial]_in] ne "NULL"} {}
+    set head [odb::dbNet_create $block eco_hold_stage_${hold_pin_serial}_in]
+    $driver disconnect
+    $driver connect $head
+    set tail $net
+    set net $head
   } else {
     set box [[$iterm getInst] getBBox]
+    $iterm disconnect
+    set tail ""
   }
-  $iterm disconnect
   for {set stage 0} {$stage < $count} {incr stage} {
     while {[$block findInst eco_hold_stage_[incr hold_pin_serial]] ne "NULL"} {}
     set inst [odb::dbInst_create $block $hold_pin_master eco_hold_stage_$hold_pin_serial]
-    set output [odb::dbNet_create $block eco_hold_stage_${hold_pin_serial}_out]
     [$inst findITerm A] connect $net
+    if {$stage == $count - 1 && $tail ne ""} {
+      set output $tail
+    } else {
+      set output [odb::dbNet_create $block eco_hold_stage_${hold_pin_serial}_out]
+    }
     [$inst findITerm Y] connect $output
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
     set net $output
   }
-  $iterm connect $net
+  if {$tail eq ""} {
+    $iterm connect $net
+  }
   utl::info FLW 954 [format "eco hold: %s at %.1f ps behind %d BUFx2 stages" $name $slack $count]
 }
 utl::info FLW 955 "eco hold: [expr {[llength $hold_pin_fixes] / 4}] endpoints delayed at their pins"
