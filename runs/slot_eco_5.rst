@@ -44,4 +44,22 @@ Result
 On clean_5's slot cache, the ECO rounds with bd3a129 and 3c38d6b end with
 every limit of the flow's check met and a route with 0 markers, where the
 clean run's own loop crashed in round 1. The database's sign-off run is
-recorded below when it ends; the next clean run is the test.
+recorded below; the next clean run is the test.
+
+Sign-off of the trial database (``make slot-final``, then the sign-off
+command at 10 jobs, not recorded in runs/signoff.csv since the database is
+not from a clean run). Of the checks done when this record was written:
+
+- pass: placement, grid, size, crossings, design, parasitics, electrical
+  (no slew or capacitance miss), slack (36 of 36), corners, macros, lvs,
+  routing (6 of 6), constrained, exceptions, sdc;
+- fail ``structure`` and ``equiv``: the hold stages at 28 resp_nonce outputs
+  moved each port onto the last stage's net and left the driver's net under
+  the port's name, so the written netlist joined the two (28 loops, 28 nets
+  with two drivers, 28 outputs unlike the synthesized netlist). Fixed in
+  66042d9: the stages go between the driver and the port's own net, checked
+  on clean_5's database in an ODB session;
+- fail ``clocks``: port skew 61.0 ps at the slow corner against 50 ps, the
+  fill line registers of beat 2 (g_fill_beat[2]) 61 ps after the mean, 128 of
+  892 port registers over; clean_5's own database passed this check, so an
+  ECO round moved that branch. Not yet traced.
