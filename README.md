@@ -86,7 +86,11 @@ views: the lane's clock-to-output arcs grew by up to 245 ps at the slow
 corner, the delay that meets its new 85 ps output hold budget. That hold
 belongs at the top's capture side; it is open. The slot cache's ECO rounds
 run again on clean_5's database with the fixes (runs/slot_eco_5.rst) routed
-to 0 markers and met setup and hold on the flow's check.
+to 0 markers and met setup and hold on the flow's check; its sign-off run
+passes slack, electrical, LVS and routing, and fails `structure` and `equiv`
+on a fault of the output-port hold stages (fixed in 66042d9, not yet through
+a flow) and `clocks` on a port skew of 61.0 ps at the fill line's beat 2
+(limit 50 ps).
 
 The RTL was frozen at commit 012803f. Two changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
