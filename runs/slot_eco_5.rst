@@ -59,6 +59,10 @@ not from a clean run). Of the checks done when this record was written:
   with two drivers, 28 outputs unlike the synthesized netlist). Fixed in
   66042d9: the stages go between the driver and the port's own net, checked
   on clean_5's database in an ODB session;
+- also pass: drc, bench, coverage; fail ``gatesim`` (the final netlist's
+  reloads decrypt wrong data: their nonces come through the joined
+  resp_nonce nets), and ``power`` and ``ir``, which need the gate-level
+  workload, from the same fault;
 - fail ``clocks``: port skew 61.0 ps at the slow corner against 50 ps, the
   fill line registers of beat 2 (g_fill_beat[2]) 61 ps after the mean, 128 of
   892 port registers over; clean_5's own database passed this check, so an
