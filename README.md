@@ -151,8 +151,8 @@ of the slot cache and the top on their netlists, and the self-tests of the
 floorplan, pin table, four-state and flat-timing scripts. The partitions'
 bench, coverage and mutant checks compile the same top-level bench as the
 top's (about 21 minutes each on a loaded machine), so they run only in the
-whole sign-off runs of `make signoff`. CI on a clean clone of 6571a2e, with
-an empty home folder, passed 15 of 15 in 907 s (15 minutes) on 15 cores.
+whole sign-off runs of `make signoff`. CI on a clean clone of 884c96a, with
+an empty home folder, passed 15 of 15 in 945 s (16 minutes) on 15 cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, writes the
 partitions' views for the top one corner a session, and then runs the whole
