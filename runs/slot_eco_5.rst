@@ -48,7 +48,7 @@ recorded below; the next clean run is the test.
 
 Sign-off of the trial database (``make slot-final``, then the sign-off
 command at 10 jobs, not recorded in runs/signoff.csv since the database is
-not from a clean run). Of the checks done when this record was written:
+not from a clean run). The run's checks:
 
 - pass: placement, grid, size, crossings, design, parasitics, electrical
   (no slew or capacitance miss), slack (36 of 36), corners, macros, lvs,
@@ -59,6 +59,10 @@ not from a clean run). Of the checks done when this record was written:
   with two drivers, 28 outputs unlike the synthesized netlist). Fixed in
   66042d9: the stages go between the driver and the port's own net, checked
   on clean_5's database in an ODB session;
+- the run's verdict: SIGNOFF FAIL, 19 checks passed; ``rtl`` fails from the
+  same fault too (28 outputs, and 50 registers and 8 tag SRAM inputs that
+  read the joined nets), and ``record`` because the trial's figures differ
+  from clean_5's recorded ones, as a different database's must;
 - also pass: drc, bench, coverage; fail ``gatesim`` (the final netlist's
   reloads decrypt wrong data: their nonces come through the joined
   resp_nonce nets), and ``power`` and ``ir``, which need the gate-level
