@@ -27,9 +27,13 @@ set outside [at_mean_arrival clk]
 # 15 ps after it at the fast corner. scan_in comes straight from the top's pins.
 set earliest 15
 # The top captures the lane's outputs later than the lane's mean arrival: in clean_3's flat timing
-# the lanes alone held up to 90.5 ps more than flat (out_last, slow corner; 64.8 ps fast). Each
-# output but scan_out holds its value 85 ps past the mean arrival.
-set held 85
+# the lanes alone held up to 90.5 ps more than flat (out_last, slow corner; 64.8 ps fast). A budget
+# above the lane's own fastest output (43.3 ps of hold slack at the fast corner with none, clean_4)
+# makes the lane's hold repair delay its outputs, and in clean_5 an 85 ps budget grew the lane's
+# clock-to-output arcs by 220 to 245 ps at the slow corner, which cost the top 177 ps of placed
+# setup. Each output but scan_out holds its value 30 ps past the mean arrival, which the lane meets
+# without delay cells; the rest of the measured excess is the top's to hold at its capture side.
+set held 30
 
 # reset, from the top's reset register across the band, which the flat design delivers up to
 # 78.5 ps later than 600 ps (clean_3)

@@ -27,10 +27,11 @@ set outside [at_mean_arrival clk]
 # 15 ps after it at the fast corner. scan_in comes straight from the top's pins.
 set earliest 15
 # The top captures the lane's outputs later than the lane's mean arrival: in clean_3's flat timing,
-# shift mode, the lanes alone held up to 75.0 ps more than flat (out_last, slow corner). Each output
-# but scan_out holds its value 60 ps past the mean arrival, which the functional mode's 85 ps
-# covers, since this mode reads the outputs' hold about 19 ps lower at the fast corner.
-set held 60
+# shift mode, the lanes alone held up to 75.0 ps more than flat (out_last, slow corner). This mode's
+# larger hold uncertainty leaves the lane's fastest output 24.6 ps of hold slack at the fast corner
+# with no budget (clean_4), so each output but scan_out holds its value 10 ps past the mean arrival,
+# which the lane meets without delay cells (see the functional mode).
+set held 10
 
 # reset
 set_input_delay {*}$outside -max 6000 [get_ports rst_n]

@@ -28,8 +28,11 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 # The top captures the slot cache's outputs later than its mean arrival: in clean_3's flat timing the
 # slot cache alone held up to 55.1 ps more than flat (resp_nonce, slow corner; line_req_data 51.9 ps).
-# Each output but scan_out holds its value 50 ps past the mean arrival.
-set held 50
+# Its fastest output leaves 40.6 ps of hold slack at the fast corner with no budget (resp_nonce,
+# clean_4); a 50 ps budget delayed line_req_data by about 100 ps at the slow corner in clean_5. Each
+# output but scan_out holds its value 30 ps past the mean arrival, which the slot cache meets
+# without delay cells; the rest is the top's to hold at its capture side.
+set held 30
 
 # reset
 set_input_delay {*}$outside -max 400 [get_ports rst_n]

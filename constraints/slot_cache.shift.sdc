@@ -26,9 +26,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n lookup_* u
 set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
-# each output but scan_out holds its value 50 ps past the mean arrival, as in the functional mode
-# (clean_3's flat timing in this mode: up to 50.9 ps, resp_nonce)
-set held 50
+# each output but scan_out holds its value 30 ps past the mean arrival, as in the functional mode
+# (clean_3's flat timing in this mode: up to 50.9 ps, resp_nonce; the fastest output leaves 43.4 ps
+# of hold slack at the fast corner with no budget, clean_4)
+set held 30
 
 # every port against the tester clock
 set inputs [get_ports {rst_n lookup_* update_* flush_valid line_req_credit fill_valid fill_addr* fill_beat* fill_data*}]
