@@ -80,10 +80,10 @@ across its edge.
 The budget is rounded down to 15 ps. With 0 ps the lane repaired hold
 against data that the top cannot deliver so early, which put 1,976 buffers
 on its port inputs. ``scan_in`` comes straight from the top's pins and keeps
-0 ps. Each output but ``scan_out`` must hold its value 85 ps past the
-lane's mean arrival (a minimum output delay of -85 ps), because the top
-captures the outputs later than that arrival; the figure is measured,
-below.
+0 ps. Each output but ``scan_out`` must hold its value 30 ps past the
+lane's mean arrival (a minimum output delay of -30 ps). The top captures
+the outputs later than that (measured below), and holds the rest of the
+difference on its side of the boundary.
 
 The top must meet the matching budget: no lane input other than
 ``scan_in`` may change earlier than 15 ps after the lane's mean clock
@@ -109,16 +109,16 @@ against the lane's Liberty view covers this budget.
      - ``job_announce``, ``job_valid``, ``job_decrypt``, ``job_key``,
        ``job_frame``, ``job_nonce``, ``job_taken``
      - 600 / 15
-     - 600 / -85
+     - 600 / -30
    * - page input
      - ``in_valid``, ``in_data``, ``in_credit``
      - 600 / 15
-     - 600 / -85
+     - 600 / -30
    * - page output and completion
      - ``out_valid``, ``out_data``, ``out_last``, ``out_credit``,
        ``done_valid``, ``done_tag_ok``
      - 600 / 15
-     - 600 / -85
+     - 600 / -30
    * - scan
      - ``scan_in``, ``scan_out``
      - 640 / 0
@@ -144,10 +144,17 @@ flat timing (the release run's databases, every mode at both corners):
   than the top's wires and repeaters delay the data. With a minimum output
   delay of 0 ps the lane alone held up to 90.5 ps more than flat at the slow
   corner (``out_last``; 86.9 ps on ``out_data``) and up to 64.8 ps at the fast
-  corner. The minimum is now -85 ps, which the lane meets with hold delay at
-  its outputs; the setup side of these outputs has over 200 ps to spare
-  alone. One budget serves both corners, so the fast corner is held more
-  strictly than the flat design needs.
+  corner. clean_5 set the minimum to -85 ps, which the lane met with hold
+  delay at its outputs: its clock-to-output arcs grew by 220 to 245 ps at
+  the slow corner, and the top, placed against those views, read -135 ps
+  of setup where clean_4's views gave +42.3 ps on the same floorplan (trial
+  top_views_1). A lane output budget is therefore held below the lane's own
+  fastest output: with none, that output (``out_data[100]``) has 43.3 ps of
+  hold slack at the fast corner (clean_4), so the minimum is -30 ps, which
+  the lane meets without delay cells. The rest of the measured difference,
+  up to about 60 ps at the slow corner, is the top's to hold at its capture
+  side, and until it does, flat timing counts these outputs as more than
+  20 ps optimistic alone.
 - ``rst_n`` reaches the lanes from the top's reset register across the band
   up to 78.5 ps later than 600 ps: the budget is 690 ps, against the lane's
   199.8 ps of slack alone on it.
@@ -164,11 +171,11 @@ In the ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis. In the ``shift`` mode the clock is 10 ns, both are held at 1, and
 the budgets are 6000 ps, the same 60% of the period, with the same minimum
 delays except at the outputs: there each output but ``scan_out`` holds its
-value 60 ps past the mean arrival, since clean_3's flat timing in this mode
-found the lanes alone up to 75.0 ps optimistic (``out_last``, slow corner).
-The functional mode's 85 ps covers it: this mode reads the outputs' hold
-about 19 ps lower at the fast corner, because ``test_mode`` opens the clock
-gates and moves the mean. The implementation flow
+value 10 ps past the mean arrival. clean_3's flat timing in this mode found
+the lanes alone up to 75.0 ps optimistic (``out_last``, slow corner), but
+this mode's hold uncertainty leaves the lane's fastest output only 24.6 ps
+of hold slack at the fast corner with no budget (clean_4), so the budget
+stays below it, as in the functional mode. The implementation flow
 reads the ``func`` constraints with ``scan_en`` left free, so that the shift
 paths between neighbouring scan flops get hold repair at the functional
 clock, with the enable's own setup at 1 ns set aside because it only ever

@@ -160,10 +160,14 @@ figures:
 - The top captures the outputs later than the slot cache's mean arrival:
   with a minimum output delay of 0 the slot cache alone held up to 55.1 ps
   more than flat (``resp_nonce``; ``line_req_data`` 51.9, ``flush_done`` 30.7,
-  ``line_req_addr`` 27.2 ps). Each output but ``scan_out`` now holds its
-  value 50 ps past the mean arrival (-50 ps), in both modes (the shift
-  mode's largest was 50.9 ps). The slot cache alone keeps most of these
-  with its own clock to output; a few ``resp_nonce`` bits take hold delay.
+  ``line_req_addr`` 27.2 ps). clean_5 held each output but ``scan_out``
+  50 ps past the mean arrival, and the slot cache's hold repair delayed
+  ``line_req_data`` by about 100 ps at the slow corner, which the top's
+  serializer paths paid for. The slot cache's fastest output leaves 40.6 ps
+  of hold slack at the fast corner with no budget (``resp_nonce``, clean_4),
+  so each output but ``scan_out`` now holds its value 30 ps past the mean
+  arrival (-30 ps), in both modes, which the slot cache meets without delay
+  cells; the rest is the top's to hold at its capture side.
 
 On the closed layouts (flat_3) the same classes were up to 234.0 ps
 (setup) and 80.3 ps (hold) optimistic.
@@ -171,7 +175,7 @@ On the closed layouts (flat_3) the same classes were up to 234.0 ps
 The slot cache sees the top's repeaters as its drivers (``BUFx4``) and a
 load of 4 fF on each output. In shift mode every port of the slot cache has
 4,000 ps of the 10 ns tester clock outside it, as at the top pins, and
-the outputs the same -50 ps minimum.
+the outputs the same -30 ps minimum.
 
 Top pins
 --------

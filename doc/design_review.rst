@@ -95,7 +95,7 @@ databases in clean_3. Other runs are named by their records in ``runs/``.
      - Dispatch and return registers at the band's east end made a lane budget about 65 ps optimistic against flat timing.
      - minor
      - Those registers sit in the middle of the band, and budgets are written from placed registers and measured distances.
-     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). The lanes' budgets are now corrected from clean_3's flat timing: each output holds its value 85 ps past the mean arrival (60 ps in shift mode), ``rst_n`` 690 ps and ``scan_in`` 640 ps (Port budgets, Cipher lane). In their first whole run (clean_5) the lane passed its flow; the top's placement with the new partition views fell to -135 ps and its flow stopped at the global route, so flat timing was not measured. The lane met the 85 ps output hold budget with delay that lengthened its clock-to-output arcs by up to 245 ps at the slow corner, and the top's timing-driven placement follows those arcs (clean_5's record, trial top_views_1): the hold belongs at the top's capture side. This stands in the sign-off pending list (``signoff/pending``).
+     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). The lanes' budgets are now corrected from clean_3's flat timing: each output holds its value 85 ps past the mean arrival (60 ps in shift mode), ``rst_n`` 690 ps and ``scan_in`` 640 ps (Port budgets, Cipher lane). In their first whole run (clean_5) the lane passed its flow; the top's placement with the new partition views fell to -135 ps and its flow stopped at the global route, so flat timing was not measured. The lane met the 85 ps output hold budget with delay that lengthened its clock-to-output arcs by up to 245 ps at the slow corner, and the top's timing-driven placement follows those arcs (clean_5's record, trial top_views_1): the hold belongs at the top's capture side. The output budgets are now held below each partition's own fastest output (lane 30 ps, 10 ps in shift mode; Port budgets, Cipher lane), so that neither partition delays its outputs, and clean_6 measures the result. This stands in the sign-off pending list (``signoff/pending``).
      - ``make flat-timing`` (flat_3, clean_3)
    * - R12
      - The drop along a partition's M5 straps was counted by neither level, and the SRAM clocks drew energy on every edge.
@@ -222,7 +222,7 @@ open stand in the sign-off pending list with their figures.
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.
      - minor
      - Budgets from the placed top: lookup 450 ps, ``rst_n`` 400 ps, scan 700 ps in ``func`` and 4,300 ps in ``shift``.
-     - open. On the closed layouts (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat; in the release run (clean_3) 488, 454, 448 and 327 (func slow, func fast, shift slow, shift fast), up to 249.9 ps at the slot cache's line requests. Most lie at the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and at the slot cache's line-request, fill and lookup budgets, and three at the lanes' ``rst_n`` and ``scan_in``. Every such budget is now corrected from clean_3's flat timing (Port budgets; the slot cache's line requests 450 ps, fills 210 ps, lookup 490 ps, responses 720 ps, outputs held 50 ps past the mean arrival). In their first whole run (clean_5) the slot cache took them at -26.2 ps of hold before its ECO round, which slot_eco_5 repaired to +1.2 ps on the flow's check; the top stopped at its global route, so flat timing was not measured. They stand in the sign-off pending list (``signoff/pending``).
+     - open. On the closed layouts (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat; in the release run (clean_3) 488, 454, 448 and 327 (func slow, func fast, shift slow, shift fast), up to 249.9 ps at the slot cache's line requests. Most lie at the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and at the slot cache's line-request, fill and lookup budgets, and three at the lanes' ``rst_n`` and ``scan_in``. Every such budget is now corrected from clean_3's flat timing (Port budgets; the slot cache's line requests 450 ps, fills 210 ps, lookup 490 ps, responses 720 ps, outputs held 50 ps past the mean arrival, now 30 ps, below the slot cache's own fastest output, after clean_5). In their first whole run (clean_5) the slot cache took them at -26.2 ps of hold before its ECO round, which slot_eco_5 repaired to +1.2 ps on the flow's check; the top stopped at its global route, so flat timing was not measured. They stand in the sign-off pending list (``signoff/pending``).
      - ``make flat-timing`` (flat_1 found it, flat_3, clean_3)
    * - R27
      - The reset synchronizer clears at once, but its registered copy does not, so a pin that falls less than about 100 ps before an edge takes effect one edge later than the interface stated.
