@@ -236,6 +236,18 @@ dict for {net_name loads} $slew_loads {
     utl::warn FLW 956 "eco: slew loads of $net_name left, with no single driving pin"
     continue
   }
+  # a kept net or load (the clock gates' enable repeaters, flow/common/enable_buffers.tcl) takes no
+  # buffer: insert_buffer stops the round there (RSZ-3006)
+  set kept [[sta::sta_to_db_net [get_nets $net_name]] isDoNotTouch]
+  foreach load $loads {
+    if {[[[sta::sta_to_db_pin $load] getInst] isDoNotTouch]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
+    utl::warn FLW 956 "eco: slew loads of $net_name left, on a kept net or cell"
+    continue
+  }
   set sx 0
   set sy 0
   foreach load $loads {

@@ -22,6 +22,15 @@ foreach inst [$block getInsts] {
     lappend chains $inst
   }
 }
+# the nets inside a chain are kept too (below), and a kept net can't be rewired
+foreach inst $chains {
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+}
 set removed 0
 foreach inst $chains {
   set input [[$inst findITerm A] getNet]
@@ -40,6 +49,7 @@ foreach inst $chains {
 set buffered 0
 set repeaters 0
 set kept {}
+set kept_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -67,6 +77,9 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {[$from xMin] + $dx * $index / $count}] [expr {[$from yMin] + $dy * $index / $count}]
     $buffer setPlacementStatus PLACED
     lappend kept $buffer
+    if {$index > 0} {
+      lappend kept_nets $net
+    }
     set net $output
     incr repeaters
   }
@@ -77,6 +90,12 @@ foreach inst [$block getInsts] {
 global_connect
 foreach buffer $kept {
   $buffer setDoNotTouch 1
+}
+# A net from one repeater to the next is kept as well: with its load kept and the net free, the
+# global route stage's slew repair tried to put a buffer before that load and stopped the top's flow
+# (RSZ-3006 at a split gate's enable, clean_5). The last net, to the gate, stays free.
+foreach net $kept_nets {
+  $net setDoNotTouch 1
 }
 utl::info FLW 991 "enable: $removed earlier repeaters taken out, $buffered clock gate enables over 40 um given $repeaters repeaters"
 detailed_placement

@@ -11,4 +11,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 global_connect

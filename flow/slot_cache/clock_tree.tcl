@@ -200,6 +200,93 @@ for {set round 0} {$round < 20} {incr round} {
     }
   }
 }
+# K-means from one start can settle with one region holding two clusters and another a single load:
+# in clean_5 one regional buffer drove all four gates of the north fill beats, west and east, 48.8 um
+# apart, and the routed wire to the far gate took 52 ps at 175 ps of slew, which put 128 fill line
+# registers 61 ps after the mean (port skew limit 50 ps). A region whose loads lie more than 30 um
+# (Manhattan) from its centre is split in two, seeded at its two loads farthest apart, until none is.
+proc region_span {group centre} {
+  lassign $centre cx cy
+  set span 0
+  foreach point $group {
+    set span [expr {max($span, abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy))}]
+  }
+  return $span
+}
+proc region_centre {group} {
+  set sx 0
+  set sy 0
+  foreach point $group {
+    set sx [expr {$sx + [lindex $point 1]}]
+    set sy [expr {$sy + [lindex $point 2]}]
+  }
+  return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+}
+set span_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+set region_splits 0
+while {$region_splits < 16} {
+  set widest -1
+  set widest_span $span_limit
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lindex $members $k]
+    if {[llength $group] > 1} {
+      set span [region_span $group [lindex $centres $k]]
+      if {$span > $widest_span} {
+        set widest $k
+        set widest_span $span
+      }
+    }
+  }
+  if {$widest < 0} {
+    break
+  }
+  set group [lindex $members $widest]
+  # seeds: the load farthest from the centre, and the load farthest from that one
+  lassign [lindex $centres $widest] cx cy
+  set a [lindex $group 0]
+  foreach point $group {
+    if {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)
+        > abs([lindex $a 1] - $cx) + abs([lindex $a 2] - $cy)} {
+      set a $point
+    }
+  }
+  set b $a
+  foreach point $group {
+    if {abs([lindex $point 1] - [lindex $a 1]) + abs([lindex $point 2] - [lindex $a 2])
+        > abs([lindex $b 1] - [lindex $a 1]) + abs([lindex $b 2] - [lindex $a 2])} {
+      set b $point
+    }
+  }
+  set halves [list [lrange $a 1 2] [lrange $b 1 2]]
+  for {set round 0} {$round < 10} {incr round} {
+    set parts [list {} {}]
+    foreach point $group {
+      lassign $point iterm x y
+      set side 0
+      lassign [lindex $halves 0] x0 y0
+      lassign [lindex $halves 1] x1 y1
+      if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+        set side 1
+      }
+      lset parts $side [concat [lindex $parts $side] [list $point]]
+    }
+    for {set side 0} {$side < 2} {incr side} {
+      if {[llength [lindex $parts $side]]} {
+        lset halves $side [region_centre [lindex $parts $side]]
+      }
+    }
+  }
+  utl::info FLW 939 [format "clock tree: region %d (%d loads, %.1f um from its centre) split in two, %d and %d loads" \
+    $widest [llength $group] [expr {$widest_span / double([$block getDbUnitsPerMicron])}] \
+    [llength [lindex $parts 0]] [llength [lindex $parts 1]]]
+  lset members $widest [lindex $parts 0]
+  lset centres $widest [lindex $halves 0]
+  lappend members [lindex $parts 1]
+  lappend centres [lindex $halves 1]
+  incr count
+  incr region_splits
+}
+
 set regional [$db findMaster BUFx16f_ASAP7_75t_L]
 for {set k 0} {$k < $count} {incr k} {
   set group [lindex $members $k]
