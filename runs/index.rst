@@ -392,6 +392,16 @@ on their typical-only views and are estimates.
      - 0 markers after the ECO route
      - see record
      - slot_eco_5.rst
+   * - slot_regions_1
+     - ``slot_cache``
+     - read-only probes of clean_4's and clean_5's final databases: the late fill line registers' clock path
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - slot_regions_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second
