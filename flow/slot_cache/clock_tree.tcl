@@ -276,7 +276,7 @@ while {$region_splits < 16} {
       }
     }
   }
-  utl::info FLW 939 [format "clock tree: region %d (%d loads, %.1f um from its centre) split in two, %d and %d loads" \
+  utl::info FLW 929 [format "clock tree: region %d (%d loads, %.1f um from its centre) split in two, %d and %d loads" \
     $widest [llength $group] [expr {$widest_span / double([$block getDbUnitsPerMicron])}] \
     [llength [lindex $parts 0]] [llength [lindex $parts 1]]]
   lset members $widest [lindex $parts 0]
