@@ -18,11 +18,11 @@ sdc = ["constraints/slot_cache.func.sdc"]
 name = "shift"
 sdc = ["constraints/slot_cache.shift.sdc"]
 
-# port budgets from the top floorplan, derived in the budget document
+# port budgets of the budget documents; outputs other than scan are held 30 ps past the mean arrival
 [[timing.port]]
 name = ["lookup_*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.490]
 
 [[timing.port]]
 name = ["update_*", "flush_valid"]
@@ -32,22 +32,22 @@ input_ns = [0.0, 0.250]
 [[timing.port]]
 name = ["resp_*", "flush_done"]
 modes = ["func"]
-output_ns = [0.0, 0.700]
+output_ns = [-0.030, 0.720]
 
 [[timing.port]]
 name = ["init_done"]
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [-0.030, 0.300]
 
 [[timing.port]]
 name = ["line_req_valid", "line_req_write", "line_req_addr*", "line_req_beat*", "line_req_data*", "fill_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.200]
+output_ns = [-0.030, 0.450]
 
 [[timing.port]]
 name = ["line_req_credit", "fill_valid", "fill_addr*", "fill_beat*", "fill_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [0.0, 0.210]
 
 [[timing.port]]
 name = ["rst_n"]
