@@ -124,7 +124,7 @@ databases in clean_3. Other runs are named by their records in ``runs/``.
    * - R16
      - A partly written key could encrypt a page that could never be reloaded.
      - serious
-     - Any key word write clears the slot's valid bit, which is set again only when all four words have been written. The nonce counter is loaded in one step from a staged low word (Interface, Register port).
+     - Any key word write clears the slot's valid bit, which is set again only once each of the four words has been written since the slot was last valid. The nonce counter is loaded in one step from a staged low word (Interface, Register port).
      - closed
      - ``regport``
    * - R17

@@ -297,9 +297,13 @@ In operation the host must also do the following.
 
 * Assert ``rst_n`` alone only after a flush with nothing outstanding has
   given DONE, or the nonces of recent evictions are lost.
-* Send page-in beats for a command only after its STARTED status, and
-  interleave the active pages beat by beat, because one lane with a full
-  buffer holds up the shared channel for every lane.
+* Send page-in beats for a command only once its STARTED status is valid,
+  and interleave the pages that the lanes are running beat by beat, because
+  one lane with a full buffer holds up the shared channel for every lane.
+* Do not make ``page_out_ready`` wait for ``cmd_ready``, for a status or for
+  the acceptance of the host's own page-in beats, because a lane whose
+  output is held back stops taking input after 9 beats of a page
+  (Interface, Page data).
 * Send a reload's expected tag as the beat after its 256 ciphertext beats.
 * Discard the plaintext of a reload whose final status is TAG_MISMATCH.
 

@@ -192,7 +192,8 @@ outstanding. ``cmd_ready`` is also low during a reset of the ``clk``
 domain and the tag clear that follows it (see Resets), and from the
 acceptance of a flush until its DONE status has been accepted. A command
 with the flush opcode that is rejected as malformed holds ``cmd_ready`` low
-for the one cycle after its acceptance.
+for the one cycle after its acceptance. At every other edge ``cmd_ready`` is
+high.
 
 Status
 ------
@@ -250,7 +251,8 @@ Status
 Every accepted command gets exactly one final status. An evict or reload
 that reaches a lane gets STARTED first. Statuses of different commands may
 come in any order, except that STARTED statuses come in the order in which
-the commands were accepted.
+the commands were accepted and that SLOT_LOCKED and NO_VERSION keep the
+order that Details gives.
 
 Command processing
 ------------------
@@ -304,7 +306,8 @@ Details
   final status is accepted, so a command accepted at that same edge with the
   same ID gets MALFORMED.
 * SLOT_LOCKED and NO_VERSION are given when the command's turn for dispatch
-  comes, so they follow the statuses of earlier commands' dispatch.
+  comes, so they come after the STARTED of every earlier command. Their
+  order against other final statuses is free.
 * A flush takes a tracker entry but no lock.
 * A write to a read-only register is ignored without ``reg_err``. Key words
   read as 0 without ``reg_err``. Only an address that the register table
@@ -313,7 +316,8 @@ Details
   NONCE_HI alone reuses it. The counter reads 0 until it is loaded.
   ``rst_n`` clears the staged word and STATUS bit 8.
 * The record of written key words starts over when the slot becomes valid,
-  so a change of one word needs all four words written again.
+  so after a change of one word the host writes each of the other three
+  words once. Any further key write clears the slot again.
 * A reset of the ``clk`` domain drops statuses and output beats that have not
   been accepted.
 * A page-in beat for a page that already has all its input is dropped and
@@ -334,11 +338,11 @@ Requests that meet
    * - commands for different pages of one line
      - independent, each takes its own lock; a second miss on a line that is already being fetched waits for that fill
    * - misses on two lines of one set, or more lines than a set holds
-     - the set's least recently used way is replaced, and a dirty victim is written back first; order is free
+     - the set's least recently used way is replaced. A dirty victim goes to the write-back buffer, and its write-back and the read of the new line reach the slot-line port in either order
    * - a reload that misses on a line that is being written back
      - served from the write-back buffer, never from memory's older copy
    * - a command for a page whose earlier command has sent its last output beat but not yet its final status
-     - SLOT_LOCKED when accepted up to the edge before the lock is released, otherwise processed with the slot that the earlier command's update left (see Lock release)
+     - SLOT_LOCKED when accepted at or before edge R − 2, otherwise processed with the slot that the earlier command's update left (see Lock release)
    * - two commands with the same request ID outstanding
      - the later one gets MALFORMED
    * - commands for two lanes
@@ -348,11 +352,11 @@ Requests that meet
    * - several lanes with output beats
      - round-robin by lane; beats of one page stay in order
    * - several statuses ready together
-     - order is free, except STARTED order
+     - order is free, except as Status gives
    * - key slot written while a page using it is in flight
      - the page keeps the key that it copied at dispatch
    * - key slot being written when an evict or reload is dispatched
-     - KEY_INVALID until all four words have been written
+     - KEY_INVALID until the slot is valid again (see Register port)
    * - nonce counter loaded while evictions are in flight
      - nonces already issued stand; the next dispatch takes the new value
    * - a flush and commands before or after it
@@ -409,18 +413,25 @@ so J0 is the IV followed by the 32-bit counter 1, and the data blocks use
 counters 2 to 257. The key is the key slot's 16 bytes, byte 0 from bits
 31:24 of key word 0.
 
-Page-in beats may be sent only after the command's STARTED status. A host
-must not make ``page_out_ready`` wait for ``cmd_ready`` or for a status,
-because SLOT_LOCKED and NO_VERSION are given in dispatch order and can wait
-behind pages that are still being output. A beat is
-steered to the lane whose current job has the beat's request ID and still
-expects input. Any other beat is accepted, dropped and counted in
-DROPPED_BEATS. Each lane holds two beats, so a beat for a lane whose buffer
-is full holds up the channel for every lane until that lane takes one (about
-10 cycles within a page, and up to about 30 at the start of the lane's next
-page). A requester should therefore interleave the active pages beat by
+Page-in beats may be sent once the command's STARTED status is valid at the
+status port, whether or not it has been accepted. A beat is steered to the
+lane whose current job has the beat's request ID and still expects input.
+Any other beat is accepted, dropped and counted in DROPPED_BEATS. A beat is
+counted when it reaches the head of the channel, so one behind a beat that
+waits for a full lane is counted after that beat has gone. Each lane holds
+two beats, so a beat for a lane whose buffer is full holds up the channel
+for every lane until that lane takes one (about 10 cycles within a page,
+and up to about 30 at the start of the lane's next page). A requester
+should therefore interleave the pages that the lanes are running beat by
 beat. Output beats of one page come in order, and the lanes are served round
 robin.
+
+A host must not make ``page_out_ready`` wait for ``cmd_ready``, for a status
+or for the acceptance of its own page-in beats, because SLOT_LOCKED and
+NO_VERSION wait for the command's turn for dispatch and can wait behind
+pages that are still being output, and because a lane whose output is held
+back stops taking input after 9 beats of a page. A host that writes a whole
+page before it reads the result therefore waits for ever.
 
 Slot-line port
 --------------
@@ -501,9 +512,10 @@ dispatched with the counter at all ones gets NONCE_EXHAUSTED, so zero and
 all ones are never issued.
 
 Any write of a key word clears the slot's valid bit. The valid bit is set
-again when all four words have been written since it was cleared, so a key
-is never used in part. Keys are write-only. An access to an address that the
-table does not list completes with ``reg_err`` and no effect.
+again once each of the four words has been written since reset or since the
+slot was last valid, so a key is never used in part. Keys are write-only.
+An access to an address that the table does not list completes with
+``reg_err`` and no effect.
 
 Resets
 ------
@@ -590,12 +602,13 @@ of ``rst_n`` up to, but not including, its second edge after ``clk`` edge 4
 following the rise. An access whose ``reg_req`` is first sampled at one of
 those edges, or that is still waiting for its acknowledge when they begin,
 completes with ``reg_err`` and no effect, so an access never hangs on a
-reset of ``clk`` alone. The ``clk`` side acts only on a request that rose
-after its own reset ended, and the ``cfg_clk`` side raises ``reg_ack`` only
-for an acknowledge that the ``clk`` side gave after its reset, so an access
-is neither completed with cleared data nor repeated across a reset of one
-side. A load of NONCE_HI cut by ``cfg_rst_n`` alone therefore lands once or
-not at all.
+reset of ``clk`` alone. An access whose acknowledge is seen at the first of
+those edges completes normally, with the data and effect from before the
+reset. The ``clk`` side acts only on a request that rose after its own reset
+ended, and the ``cfg_clk`` side raises ``reg_ack`` only for an acknowledge
+that the ``clk`` side gave after its reset, so an access is neither
+completed with cleared data nor repeated across a reset of one side. A load
+of NONCE_HI cut by ``cfg_rst_n`` alone therefore lands once or not at all.
 
 Test
 ----
@@ -638,8 +651,10 @@ Performance figures
 -------------------
 
 The workload keeps all four lanes busy with evictions and reloads whose
-slots hit, with page-in beats interleaved across the active pages and every
-output ready. The figures are taken from it as follows.
+slots hit, with every output ready. Page-in beats are interleaved across the
+pages that the lanes are running, and a page queued behind another in its
+lane gets its beats once the page ahead has sent its last output beat. The
+figures are taken from it as follows.
 
 .. list-table::
    :header-rows: 1

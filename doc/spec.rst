@@ -257,8 +257,9 @@ A second miss on a pending line waits for that fill and never takes the
 other way, so one line is never held twice in a set. A miss that matches
 the write-back buffer is served from it, so a fill can never bring back a
 version older than the one just written back. Otherwise the LRU way is
-replaced, and a dirty victim goes to the write-back buffer ahead of the
-read request.
+replaced, and a dirty victim goes to the write-back buffer. Its
+write-back and the read of the new line reach the slot-line port in either
+order.
 
 An update passes the same stages and writes its slot's data SRAM and the
 dirty bit, then releases the lock. An update whose line has been replaced
