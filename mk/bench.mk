@@ -16,6 +16,8 @@ BENCH_RUNS := \
   test=conflicts \
   test=misses,seed=3 \
   test=flush \
+  test=flush_after_status \
+  test=flush_malformed \
   test=backpressure,seed=1 \
   test=backpressure,seed=2 \
   test=regport \

@@ -79,6 +79,14 @@ module epv_tb;
     logic [127:0] data;
   } loose_beat_t;
 
+  typedef struct {
+    logic        cmd_valid;
+    logic        cmd_ready;
+    logic        status_valid;
+    logic        status_ready;
+    logic [47:0] status_data;
+  } edge_sample_t;
+
   // ports
   logic         clk = 0;
   logic         cfg_clk = 0;
@@ -222,6 +230,8 @@ module epv_tb;
   int     flush_write_beats = 0;
   longint last_write_cycle = -1;
   logic [28:0] write_start_log [$];
+  bit     sampling = 0;
+  edge_sample_t samples [longint];
   int     fills_seen = 0;
   int     statuses_taken = 0;
   bit     stable_valid = 0;
@@ -942,6 +952,9 @@ module epv_tb;
   always @(posedge clk) begin
     int final_holder;
     cycle++;
+    if (sampling) begin
+      samples[cycle] = '{cmd_valid, cmd_ready, status_valid, status_ready, status_data};
+    end
     cmd_fired = cmd_valid && cmd_ready;
     input_fired = page_in_valid && page_in_ready;
     if (reset_fall_time >= 0.0 && $realtime > reset_fall_time) begin
@@ -2191,6 +2204,223 @@ module epv_tb;
     end
     void'(flush());
     wait_idle();
+  endtask
+
+  // a flush accepted at S+1, between the edge S at which the final status of the command before it is first valid
+  // and the edge S+2 that accepts it; cmd_ready is low from S+2 through the edge that accepts the flush's DONE, and
+  // a second flush offered from S+3 is taken only after that DONE
+  task automatic test_flush_after_status();
+    localparam int LIMIT = 2000;
+    logic [31:0] frame;
+    int primer;
+    int probe;
+    int first;
+    int second;
+    int reads_before;
+    int waited;
+    int high_edges;
+    longint first_high;
+    longint valid_edge;
+    longint done_edge;
+    frame = page(22'h03800, 30, 5);
+    bring_up(4'hF, 1);
+
+    // line cached, slot zero
+    primer = reload(frame, 0);
+    wait_final(primer);
+    expect_code(primer, NO_VERSION);
+
+    // the probe is the only command outstanding, so it takes entry 0
+    status_ready_percent = 0;
+    reads_before = u_memory.reads_accepted;
+    sampling = 1;
+    probe = reload(frame, 1);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > LIMIT) begin
+        fail($sformatf("no status for %s after %0d cycles", describe(probe), LIMIT));
+        finish_run();
+      end
+    end while (!(status_valid && status_data[3:0] == 4'(NO_VERSION) && status_data[31:16] == id_of(probe)));
+    valid_edge = cycle + 1;
+
+    // flush at S+1, status_ready from S+2, second flush offered from S+3
+    first = make_command(OP_FLUSH, 0, 0);
+    accept_at(first, valid_edge + 1);
+    @(posedge clk);
+    status_ready_percent = 100;
+    second = make_command(OP_FLUSH, 0, 0);
+    accept_at(second, valid_edge + 3);
+
+    waited = 0;
+    while ((!cmds[slot_of(first)].finished || !cmds[slot_of(second)].finished) && waited <= LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    sampling = 0;
+
+    // the edges are as planned
+    if (!samples.exists(valid_edge) || samples[valid_edge].status_ready) begin
+      fail("bench: status_ready was not low at S");
+    end
+    if (cmds[slot_of(first)].accept_cycle != valid_edge + 1) begin
+      fail($sformatf("bench: flush id %h accepted at edge %0d, wanted %0d (S+1)", id_of(first),
+                     cmds[slot_of(first)].accept_cycle, valid_edge + 1));
+    end
+    if (!cmds[slot_of(probe)].finished || cmds[slot_of(probe)].final_cycle != valid_edge + 2) begin
+      fail($sformatf("bench: NO_VERSION of %s not accepted at S+2", describe(probe)));
+    end
+    if (u_memory.reads_accepted != reads_before) begin
+      fail($sformatf("bench: %s missed", describe(probe)));
+    end
+    if (!samples.exists(valid_edge + 3) || !samples[valid_edge + 3].cmd_valid) begin
+      fail($sformatf("bench: flush id %h not offered at S+3", id_of(second)));
+    end
+    expect_code(probe, NO_VERSION);
+
+    // cmd_ready from the edge after the flush's acceptance through the edge that accepts its DONE
+    done_edge = cmds[slot_of(first)].finished ? cmds[slot_of(first)].final_cycle : cycle;
+    high_edges = 0;
+    first_high = -1;
+    for (longint k = valid_edge + 2; k <= done_edge; k++) begin
+      if (samples.exists(k) && samples[k].cmd_ready) begin
+        high_edges++;
+        if (first_high < 0) begin
+          first_high = k;
+        end
+      end
+    end
+    if (high_edges > 0) begin
+      fail($sformatf("cmd_ready high at %0d edges from S+2 to S+%0d while flush id %h was outstanding, first at S+%0d",
+                     high_edges, done_edge - valid_edge, id_of(first), first_high - valid_edge));
+    end
+    samples.delete();
+
+    // both flushes end with DONE, the second accepted after the first's DONE
+    if (!cmds[slot_of(first)].finished) begin
+      fail($sformatf("flush id %h: no DONE within %0d cycles", id_of(first), LIMIT));
+    end else begin
+      expect_code(first, DONE);
+      if (cmds[slot_of(second)].accepted && cmds[slot_of(second)].accept_cycle <= done_edge) begin
+        fail($sformatf("flush id %h accepted at S+%0d, before the DONE of flush id %h was accepted at S+%0d",
+                       id_of(second), cmds[slot_of(second)].accept_cycle - valid_edge, id_of(first),
+                       done_edge - valid_edge));
+      end
+    end
+    if (!cmds[slot_of(second)].finished) begin
+      fail($sformatf("flush id %h: no DONE within %0d cycles (accepted %0d)", id_of(second), LIMIT,
+                     cmds[slot_of(second)].accepted));
+    end else begin
+      expect_code(second, DONE);
+    end
+
+    // stop here rather than wait for a flush that may never end
+    if (errors > 0) begin
+      finish_run();
+      return;
+    end
+    note($sformatf("NO_VERSION valid at edge %0d (S), flush id %h accepted at S+1 and done at S+%0d, flush id %h %s",
+                   valid_edge, id_of(first), done_edge - valid_edge, id_of(second),
+                   $sformatf("accepted at S+%0d and done at S+%0d", cmds[slot_of(second)].accept_cycle - valid_edge,
+                             cmds[slot_of(second)].final_cycle - valid_edge)));
+  endtask
+
+  // a MALFORMED status left waiting at the status port holds back no flush: the flush behind it writes back six
+  // dirty lines before the status is taken
+  task automatic test_flush_malformed();
+    localparam int LINES = 6;
+    localparam int LIMIT = 1000;
+    int evictions [$];
+    logic [28:0] lines [$];
+    logic [31:0] frame;
+    int malformed;
+    int flusher;
+    int waited;
+    longint first_beat;
+    int missing;
+    bit started;
+    bring_up(4'hF, 1);
+
+    // six dirty lines, every status taken
+    for (int k = 0; k < LINES; k++) begin
+      frame = page(22'h03900 + k, 90 + k, k);
+      lines.push_back(frame[31:3]);
+      evictions.push_back(evict(frame, k % 4));
+    end
+    foreach (evictions[i]) begin
+      wait_final(evictions[i]);
+      expect_code(evictions[i], DONE);
+    end
+
+    // statuses held, then an eviction with reserved bit 6 set and a flush
+    status_ready_percent = 0;
+    write_start_log.delete();
+    malformed = make_command(OP_EVICT, 0, page(22'h03a00, 97, 1));
+    cmds[slot_of(malformed)].bits[6] = 1;
+    issue(malformed);
+    flusher = flush();
+    waited = 0;
+    while (!cmds[slot_of(flusher)].accepted) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LIMIT) begin
+        fail($sformatf("flush id %h not accepted within %0d cycles", id_of(flusher), LIMIT));
+        finish_run();
+      end
+    end
+    expect_code(malformed, MALFORMED);
+
+    // write-backs while the MALFORMED status waits
+    waited = 0;
+    first_beat = -1;
+    while (flush_write_beats < 4 * LINES && waited < LIMIT) begin
+      @(posedge clk);
+      waited++;
+      if (first_beat < 0 && flush_write_beats > 0) begin
+        first_beat = cycle;
+      end
+    end
+    @(negedge clk);
+    if (cmds[slot_of(malformed)].finished || !status_valid || status_data[3:0] != 4'(MALFORMED) ||
+        status_data[31:16] != id_of(malformed)) begin
+      fail($sformatf("bench: MALFORMED status of id %h not waiting at the status port", id_of(malformed)));
+    end
+    missing = 0;
+    foreach (lines[i]) begin
+      started = 0;
+      foreach (write_start_log[j]) begin
+        if (write_start_log[j] == lines[i]) begin
+          started = 1;
+        end
+      end
+      if (!started) begin
+        missing++;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("write-back of %0d of %0d dirty lines not started within %0d cycles of flush id %h, %s %h waiting",
+                     missing, LINES, LIMIT, id_of(flusher), "with the MALFORMED status of id", id_of(malformed)));
+    end
+    if (flush_write_beats != 4 * LINES) begin
+      fail($sformatf("flush id %h: %0d of %0d write-back beats within %0d cycles, %s %h waiting", id_of(flusher),
+                     flush_write_beats, 4 * LINES, LIMIT, "with the MALFORMED status of id", id_of(malformed)));
+    end
+    if (first_beat >= 0) begin
+      note($sformatf("first write-back beat %0d cycles after flush id %h was accepted",
+                     first_beat - cmds[slot_of(flusher)].accept_cycle, id_of(flusher)));
+    end
+
+    // statuses released
+    status_ready_percent = 100;
+    wait_final(malformed, LIMIT);
+    wait_final(flusher, 4 * LIMIT);
+    expect_code(flusher, DONE);
+    if (flush_write_beats != 4 * LINES) begin
+      fail($sformatf("flush id %h wrote %0d beats for %0d dirty lines", id_of(flusher), flush_write_beats, LINES));
+    end
   endtask
 
   // random ready on every output and gaps on every input
@@ -3496,6 +3726,8 @@ module epv_tb;
       "conflicts": test_conflicts();
       "misses": test_misses();
       "flush": test_flush();
+      "flush_after_status": test_flush_after_status();
+      "flush_malformed": test_flush_malformed();
       "backpressure": test_backpressure();
       "regport": test_regport();
       "reset_traffic": test_reset_traffic();

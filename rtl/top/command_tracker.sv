@@ -482,16 +482,21 @@ module command_tracker (
     end else begin
       flush_valid <= 1'b0;
       flush_done_seen <= flush_done_in;
+      // the flush's entry is taken at its acceptance, so the hold on cmd_ready compares the flush's own
+      // entry from the next edge on; no flush is accepted while another is outstanding
+      if (accept && well_formed && is_flush) begin
+        flush_entry <= encode(alloc);
+      end
       case (flush_state)
         FLUSH_IDLE: begin
           if (command_valid && command_good && command_flush) begin
-            flush_entry <= lookup_entry;
             flush_state <= FLUSH_WAIT;
           end
         end
 
+        // only evictions and reloads hold back a flush: a MALFORMED command's entry is busy but not live
         FLUSH_WAIT: begin
-          if ((busy & ~decode(flush_entry)) == '0) begin
+          if (live == '0) begin
             flush_valid <= 1'b1;
             flush_state <= FLUSH_WALK;
           end
