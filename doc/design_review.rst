@@ -95,7 +95,7 @@ databases in clean_3. Other runs are named by their records in ``runs/``.
      - Dispatch and return registers at the band's east end made a lane budget about 65 ps optimistic against flat timing.
      - minor
      - Those registers sit in the middle of the band, and budgets are written from placed registers and measured distances.
-     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). The lanes' budgets are now corrected from clean_3's flat timing: each output holds its value 85 ps past the mean arrival (60 ps in shift mode), ``rst_n`` 690 ps and ``scan_in`` 640 ps (Port budgets, Cipher lane). In their first whole run (clean_5) the lane passed its flow; the top's placement with the new partition views fell to -135 ps and its flow stopped at the global route, so flat timing was not measured. The lane met the 85 ps output hold budget with delay that lengthened its clock-to-output arcs by up to 245 ps at the slow corner, and the top's timing-driven placement follows those arcs (clean_5's record, trial top_views_1): the hold belongs at the top's capture side. The output budgets are now held below each partition's own fastest output (lane 30 ps, 10 ps in shift mode; Port budgets, Cipher lane), so that neither partition delays its outputs, and clean_6 measures the result. This stands in the sign-off pending list (``signoff/pending``).
+     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). The lanes' budgets are now corrected from clean_3's flat timing: each output holds its value 85 ps past the mean arrival (60 ps in shift mode), ``rst_n`` 690 ps and ``scan_in`` 640 ps (Port budgets, Cipher lane). In their first whole run (clean_5) the lane passed its flow; the top's placement with the new partition views fell to -135 ps and its flow stopped at the global route, so flat timing was not measured. The lane met the 85 ps output hold budget with delay that lengthened its clock-to-output arcs by up to 245 ps at the slow corner, and the top's timing-driven placement follows those arcs (clean_5's record, trial top_views_1): the hold belongs at the top's capture side. The output budgets are now held below each partition's own fastest output (lane 30 ps, 10 ps in shift mode; Port budgets, Cipher lane), so that neither partition delays its outputs. In clean_8 the lanes' output hold checks alone are still up to 100.9 ps more optimistic than flat (``u_lane0/out_last``), and flat hold misses there by 4.51 ps at the fast corner. This stands in the sign-off pending list (``signoff/pending``).
      - ``make flat-timing`` (flat_3, clean_3)
    * - R12
      - The drop along a partition's M5 straps was counted by neither level, and the SRAM clocks drew energy on every edge.

@@ -157,7 +157,7 @@ each net and drop via stacks to the top's M5 straps and to the M5 straps
 that are the partitions' supply pins. The static drop is judged from the
 M9 pins (3% of the supply on each rail, of which 2% is the top grid's), so
 the chip must connect every strap of both nets. The top grid's own drop is
-0.97% on VDD and 1.08% on VSS in the release run (clean_3).
+1.30% on VDD and 1.39% on VSS on the layout handed off (clean_8).
 
 Clock
 -----
@@ -183,11 +183,11 @@ specification limits the insertion delay to 595 ps over every register and
 macro pin of all levels.
 
 The mean arrival at the top's own registers is a figure of the sign-off's
-``clocks`` check; in the release run (clean_3) it is 487.2 ps at the slow
-corner, with every port register within 36.8 ps of it. The insertion over
-all levels is reported by ``make clock-flat``: the release run measures
-600.6 ps at the slow corner and 382.1 ps at the fast corner (limit 595 ps),
-with a skew of 119.5 ps and 85.8 ps (limit 100 ps), so the slow corner
+``clocks`` check; on the layout handed off (clean_8) it is 513.5 ps at the
+slow corner, with every port register within 37.6 ps of it. The insertion
+over all levels is reported by ``make clock-flat``: clean_8 measures
+620.5 ps at the slow corner and 399.6 ps at the fast corner (limit 595 ps),
+with a skew of 110.1 ps and 89.8 ps (limit 100 ps), so the slow corner
 misses both. The controller's clock must follow the figures of the final
 run.
 
@@ -331,13 +331,10 @@ corner. Every figure that passes through them is therefore an estimate.
    * - power and static drop
      - the SRAMs' 1.35 pJ a clock edge is typical, and each SRAM is counted at no less than 2 mW
 
-In the release run (clean_3) the lane passes the sign-off command, the slot
-cache meets every limit, and the top misses setup by 2.5 ps at one clock
-gate enable timed from ``page_out_ready``. Flat timing misses setup by
-4.5 ps at one endpoint and meets hold, and the partitions' port budgets are
-still more than 20 ps optimistic against it at the lanes' outputs and the
-slot cache's line requests (runs/clean_3.rst). The layouts lane_route_2,
-slot_route_5 and top_route_6, closed one ECO round at a time, passed at
-every level. Every known miss stands in the sign-off's pending list with
-its figure. The port budgets above are the specification's, and no
-chip-level run has measured them.
+On the layout handed off (clean_8) the lane and the slot cache pass the
+sign-off command, and the top passes every check of it but the whole run's
+``levels``, which read the slot cache's first report and passes when run
+again. Flat timing misses hold by 4.51 ps at ``u_lane0/out_last`` at the
+fast corner, and the partitions' port budgets are still more than 20 ps
+optimistic against it, most at the lanes' output hold (runs/clean_8.rst).
+Every known miss stands in the sign-off's pending list with its figure.

@@ -402,6 +402,16 @@ on their typical-only views and are estimates.
      - not applicable
      - not applicable
      - slot_regions_1.rst
+   * - clean_8
+     - every level
+     - a whole sign-off run after the flush fix of the command tracker (partitions' flows from 34b852c, the rest from 453b7d1), with the slot cache's region split and the written slot cache port budgets
+     - lane +44.2, slot cache +8.2, top +5.1 (flow's check); flat +5.07
+     - 0
+     - lane +4.5, slot cache +4.9, top +6.1 (flow's check); flat -4.51
+     - top 0 (global route)
+     - 0 markers at every level; lane SIGNOFF PASS, slot cache every item passed
+     - lane 2,996.8, slot cache 2,683.9
+     - clean_8.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

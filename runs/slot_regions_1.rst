@@ -32,5 +32,6 @@ A region whose loads lie more than 30 um (Manhattan) from its centre is
 split in two, seeded at its two loads farthest apart, until none is. On
 clean_5's regional loads the step splits the north region into the west and
 the east four (8.3 and 10.2 um), and leaves the rest; on clean_4's loads,
-whose widest region is 25.1 um, it changes nothing. clean_6 is the first
-run with it.
+whose widest region is 25.1 um, it changes nothing. clean_8 is the first
+recorded whole run with it: the slot cache's port skew is 44.5 ps at the
+slow corner there.

@@ -9,131 +9,88 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top routed in the release run (clean_3): four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/clean_3.png)
+![epv_top routed in clean_8: four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/clean_8.png)
 
-## Release 1.0
+## State of the layout
 
-Release 1.0 is commit 98e9023, tagged `v1.0`. Its
-figures come from one `make signoff` from a clean checkout of 14f0707, the
-release run clean_3 (runs/clean_3.rst), whose sign-off runs are the record
-in `runs/signoff.csv`. Between 14f0707 and the release only documents, run
-records and the sign-off pending list changed.
+The layout handed off is that of clean_8 (runs/clean_8.rst), one whole
+sign-off run of every level from an empty build folder whose committed
+inputs are those of 83a41eb. It is not a release, because the top's whole
+sign-off run did not end in SIGNOFF PASS and the project's flat checks miss:
 
-**The design is not signed off.** What the release run closes and what it
-leaves open:
+- `cipher_lane` passes the sign-off command (SIGNOFF PASS): setup +44.2 ps
+  at the slow corner, hold +4.5 ps at the fast corner.
+- `slot_cache` passes every item: setup +8.2 ps, hold +4.9 ps, port skew
+  44.5 ps against 50 ps at the slow corner. Its sign-off run in clean_8 failed only on four pending rows of clean_5 that it read before they were taken out; the same run repeated on the same databases without them gives SIGNOFF PASS.
+- `epv_top`: every check of the sign-off command passes but `levels`, which read the slot cache's first report: setup +5.07 ps at the slow corner, hold +6.05 ps at the fast corner, port skew 37.6 ps, routing, LVS, DRC, IR drop and power. The `levels` check run alone after the slot cache's repeat passes (SIGNOFF PARTIAL, since it ran alone). The top's whole run was not repeated, so the top is not signed off.
+- Flat timing meets setup (+5.07 ps) and misses hold by 4.51 ps at the fast
+  corner at `u_lane0/out_last`; 756 partition checks are more than 20 ps
+  more optimistic alone than flat, the worst the lanes' output hold (up to
+  100.9 ps at `u_lane0/out_last`).
+- The flat clock reaches 620.5 ps of insertion and 110.1 ps of skew at the
+  slow corner, against 595 and 100 ps.
+- The reset window fails: a rise of `rst_n` can be seen one edge early up
+  to 253.4 ps after a `clk` edge at the slow corner, past the 250 ps that
+  the interface keeps clear.
+- Scan shift, four-state reset, SLVT share and floorplan figures pass;
+  the hierarchical drop passes (IR-HIER PASS, at most 0.59%) and the hand-off views are written.
 
-- `cipher_lane` passes the sign-off command (SIGNOFF PASS), with setup
-  +48.9 ps at the slow corner and hold +7.0 ps at the fast corner.
-- `slot_cache` meets every limit, setup +1.3 ps and hold +9.5 ps among them.
-  Its sign-off run in the release run failed only on a pending row for the
-  setup miss of the run before, which the list still held; the same run
-  repeated on the same databases with the row taken out gives SIGNOFF PASS.
-- `epv_top` misses setup by 2.5 ps at one endpoint, the clock gate enable of
-  the page-out arbiter's output register, timed from the `page_out_ready`
-  input (SIGNOFF FAIL on `slack`, with `levels` open on the slot cache's first report). Hold, removal, recovery, slew, capacitance, clock
-  slew, port skew (now within 50 ps of the mean), routing, LVS, IR drop,
-  power and the function checks pass.
-- Flat timing misses setup by 4.5 ps at one endpoint and meets hold
-  (+4.68 ps); 488, 454, 448 and 327 partition checks (func slow, func fast,
-  shift slow, shift fast) are more than 20 ps more optimistic alone than
-  flat, at the slot cache's line requests (setup, up to 249.9 ps) and the
-  lanes' outputs (hold, up to 90.5 ps).
-- The flat clock reaches 600.6 ps of insertion and 119.5 ps of skew at the
-  slow corner against 595 and 100 ps, set by the slot cache's write-back
-  words.
-- Scan shift, four-state reset, SLVT share, floorplan figures, reset window,
-  the hierarchical drop and the hand-off views pass.
+Every miss stands in `signoff/pending` with its figure and cause. No hand
+ECO or metal patch is applied: the layout comes from the flows and their
+scripted ECO rounds alone (the top's own edits are in
+`flow/epv_top/eco_edits.tcl`).
 
-Every miss stands in `signoff/pending` with its figure and cause, and the
-design review's open rows give the budget faults. Earlier, each level passed
-the sign-off command on layouts closed one ECO round at a time
-(lane_route_2, slot_route_5, top_route_6), with flat timing and the flat
-clock met on them (flat_3); the clean runs before this one (clean_1,
-clean_2) did not reproduce them. The DIGIT_WIDTH of the lane is 16.
+Release 1.0 (commit 98e9023, tag `v1.0`) was made from the release run
+clean_3 (runs/clean_3.rst) and is not signed off. Its RTL has the two flush
+faults of the command tracker that 453b7d1 mends.
 
-Since release 1.0, two changes to the slot cache's flow are on main, each
-judged on clean_2's databases up to the global route and not yet through a
-whole run: each regional clock buffer gets a driver of its own beside the
-root (its sinks' spread on a global route 87.2 to 56.7 ps at the slow
-corner; runs/slot_clock_1.rst), and the cells that join both channels' read
-data leave the SRAM rows before the resize (the lock table +21.5 to +34.2 ps
-after the global route's repair; runs/slot_lock_1.rst).
-
-A second clean run, clean_4 (runs/clean_4.rst, from 89250bc, after the fix
-of the flow's port-budget reference in runs/port_reference_1.rst), gives
-SIGNOFF PASS at `cipher_lane` only: the slot cache meets every timing limit
-but keeps two routing spacing markers, and the top's ECO loop undid its one
-round (its score then compared only setup and hold; it now counts every limit), which left 87 slew misses,
-hold -2.4 ps and rst_n removal -10.3 ps in shift mode. Its figures are in
-`signoff/pending` and `runs/signoff.csv`; release 1.0 stays on clean_3. The
-port budgets corrected from clean_3's flat timing (Port budgets) are on main
-and have not yet been through a whole run. The lane's flow alone with them (a9e097e, 4
-threads) ends at setup +35.7 ps and hold +0.8 ps in the flow's final report;
-its sign-off was not run.
-
-A third clean run, clean_5 (runs/clean_5.rst, from 16bdf89, the first
-whole run with the corrected budgets, the ECO check's score over every limit
-and the route marker step), is not a release run. The lane passes the sign-off command with the
-corrected budgets (SIGNOFF PASS, setup +32.6 ps, hold +6.8 ps);
-the slot cache's ECO round crashed in its hold stage step (fixed in bd3a129)
-and its database fails `lvs`, `routing`, `electrical` and `slack`; the top's
-flow stopped in its global route stage (RSZ-3006 on a split clock gate's
-dont-touch enable buffer) after a placement at -135 ps and a tree 91 ps
-later than clean_4's, with twice the global route's wire length. With
-clean_4's partition views the same floorplan places exactly as in clean_4
-(+42.3 ps), so the top's placement moved with the partitions' new timing
-views: the lane's clock-to-output arcs grew by up to 245 ps at the slow
-corner, the delay that meets its new 85 ps output hold budget. That hold
-belongs at the top's capture side; it is open. The slot cache's ECO rounds
-run again on clean_5's database with the fixes (runs/slot_eco_5.rst) routed
-to 0 markers and met setup and hold on the flow's check; its sign-off run
-passes slack, electrical, LVS and routing, and fails `structure` and `equiv`
-on a fault of the output-port hold stages (fixed in 66042d9, not yet through
-a flow) and `clocks` on a port skew of 61.0 ps at the fill line's beat 2
-(limit 50 ps).
-
-The RTL was frozen at commit 012803f. Two changes followed, each named by
+The RTL was frozen at commit 012803f. Three changes followed, each named by
 its reason: the slot-line boundary between the serializer and the slot
 cache carries 128-bit beats (68954c7, design review R28), because 1,087
 line pins made the slot cache unroutable (slot_route_2), and the
 serializer loads its fill port registers on every processed beat
 (6a9739f), because the address compare reached a clock gate's enable and
-missed setup by 408 ps (top_route_3). The unchanged parts of the slot cache
+missed setup by 408 ps (top_route_3). The command tracker takes a flush's
+entry at its acceptance and lets a flush wait for live evictions and reloads
+only (453b7d1), because a final status accepted one edge after a flush ended
+the flush's hold on `cmd_ready` and a second flush then hung the block, and
+because a waiting MALFORMED status held back a flush's write-backs (bench
+runs `flush_after_status` and `flush_malformed`). The unchanged parts of the slot cache
 and the serializer are proved equivalent to the frozen RTL with `make
 equiv-slot-boundary` (eqy), and the Murphi models and every bench run pass
 on the new RTL.
 
 ## Targets and results
 
-Figures are from the release run clean_3 (runs/clean_3.rst) unless another
-run is named; records are in `runs/`. Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures are from clean_8 (runs/clean_8.rst) unless another run is named;
+records are in `runs/`. Figures that rest on the SRAMs' typical-only views
+are estimates.
 
-| target (the specification's) | limit | release run (clean_3, 14f0707) | state |
+| target (the specification's) | limit | clean_8 | state |
 |---|---|---|---|
 | throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (bench `workload`, sign-off `bench` at every level) | met |
 | cycles a block | at most 10 | 10.00 (bench `workload`) | met |
 | uncontended slot hit | at most 8 cycles | 8 (bench `workload`) | met |
-| setup and hold, `cipher_lane` | not negative | +48.9 ps slow, +7.0 ps fast; SIGNOFF PASS | met |
-| setup and hold, `slot_cache` | not negative | +1.3 ps slow (lock table), +9.5 ps fast; SIGNOFF PASS on the repeat of its run | met |
-| setup and hold, `epv_top` | not negative | setup -2.5 ps slow at one endpoint (`page_out_ready` to the output register's clock gate enable); hold, removal and recovery met in both modes; SIGNOFF FAIL on `slack` | missed by 2.5 ps |
-| flat setup and hold | not negative, partition within 20 ps of flat | setup -4.5 ps at one endpoint, hold +4.68 ps; 488, 454, 448 and 327 checks over 20 ps | missed |
-| clock insertion delay, flat | at most 595 ps | 600.6 ps slow, 382.1 ps fast | missed by 5.6 ps |
-| clock skew, flat | at most 100 ps | 119.5 ps slow, 85.8 ps fast | missed at the slow corner |
-| port register skew | at most 50 ps from the mean | 16.4 ps (lane), 36.8 ps (slot cache), 36.8 ps (top, 81.3 ps in clean_2) at the slow corner (sign-off `clocks`) | met |
-| clock pin slew, typical corner | at most 60 ps | within the limit at every level (sign-off `clocks`; lane 25.6 ps, slot cache 27.1 ps, top 47.1 ps) | met |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.33%, slot cache 0.46%, top 0.97% (VDD; VSS 0.31%, 0.39%, 1.08%); sums at most 0.54% (IR-HIER PASS) | met |
-| SLVT share | at most 35% of cells | 19.3% (lane 24.3%, slot cache 11.5%, top 6.8%) | met |
+| setup and hold, `cipher_lane` | not negative | +44.2 ps slow, +4.5 ps fast; SIGNOFF PASS | met |
+| setup and hold, `slot_cache` | not negative | +8.2 ps slow (lock table), +4.9 ps fast; output hold +9.5 ps against the held 30 ps | met |
+| setup and hold, `epv_top` | not negative | +5.07 ps slow (`u_dispatch_unit.stage_key_slot[0]` to the job register), +6.05 ps fast; removal and recovery met in both modes | met |
+| flat setup and hold | not negative, partition within 20 ps of flat | setup +5.07 ps, hold -4.51 ps at the fast corner (`u_lane0/out_last`); 370, 2, 382 and 2 checks over 20 ps (func slow, func fast, shift slow, shift fast) | missed |
+| clock insertion delay, flat | at most 595 ps | 620.5 ps slow | missed by 25.5 ps |
+| clock skew, flat | at most 100 ps | 110.1 ps slow | missed by 10.1 ps |
+| port register skew | at most 50 ps from the mean | 14.5 ps (lane), 44.5 ps (slot cache), 37.6 ps (top) at the slow corner (sign-off `clocks`) | met |
+| clock pin slew, typical corner | at most 60 ps | lane 26.0 ps, slot cache 31.3 ps, top 47.7 ps (sign-off `clocks`) | met |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.37%, slot cache 0.39%, top 1.30% (VDD; VSS 0.32%, 0.53%, 1.39%); sums at most 0.59% (IR-HIER PASS) | met |
+| SLVT share | at most 35% of cells | 19.1% (lane 24.3%, slot cache 11.3%, top 6.6%) | met |
 | outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | met |
-| utilization | 52% | lane 57.0% and slot cache 55.9% routed (52% of the lane's core synthesized; the slot cache 43.8% synthesized with the expected hold buffers, sized by its macros, design review R35) | as planned |
+| utilization | 52% | lane 57.1% and slot cache 56.6% routed (52% of the lane's core synthesized; the slot cache sized by its macros, design review R35) | as planned |
 | plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (FLOORPLAN-FIGURES PASS) | met |
-| cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,314, 13,865 and 20,324 (sign-off `size`) | met |
-| line and branch coverage | 90% each | passed at every level (sign-off `coverage`) | met |
-| mutants caught | 26 of 30, and 14 of 20 in control | every level over the bar (sign-off `mutants`; survivors and their reasons in `signoff/pending`) | met |
+| cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,314, 13,865 and 20,291 (sign-off `size`) | met |
+| line and branch coverage | 90% each | lane 100% and 100%, slot cache 98.6% and 97.2%, top 99.6% and 99.1% (sign-off `coverage`) | met |
+| mutants caught | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 16 of 20, slot cache and top 27 of 30 and 18 of 20 (sign-off `mutants`; survivors and their reasons in `signoff/pending`) | met |
 | scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains shift clean on the final netlists (SCAN-SHIFT PASS) | met |
-| reset edges near a clock edge | stated in the interface | `rst_n` fall 23.9 to 121.4 ps and rise 116.8 to 240.3 ps after a `clk` edge; `cfg_rst_n` fall 180.7 to 47.4 ps and rise 35.2 ps before to 2.9 ps after a `cfg_clk` edge; all within 250 ps (RESET-WINDOW PASS) | met |
+| reset edges near a clock edge | stated in the interface | `rst_n` fall 35.0 to 135.0 ps and rise 122.3 to 253.4 ps after a `clk` edge; `cfg_rst_n` fall 184.6 to 49.6 ps before and rise 37.7 ps before to 1.3 ps after a `cfg_clk` edge; the `rst_n` rise band passes 250 ps at the slow corner (RESET-WINDOW FAIL) | missed by 3.4 ps |
 | control outputs after reset | none unknown | none unknown (FOUR-STATE PASS) | met |
-| routing, DRC, LVS | clean | 0 router markers at every level; routing rules and LVS pass at every level; DRC passes at every level | met |
+| routing, DRC, LVS | clean | 0 router markers at every level; routing rules, LVS and DRC pass at every level | met |
 
 ## Build and test
 
@@ -151,8 +108,9 @@ of the slot cache and the top on their netlists, and the self-tests of the
 floorplan, pin table, four-state and flat-timing scripts. The partitions'
 bench, coverage and mutant checks compile the same top-level bench as the
 top's (about 21 minutes each on a loaded machine), so they run only in the
-whole sign-off runs of `make signoff`. CI on a clean clone of 884c96a, with
-an empty home folder, passed 15 of 15 in 945 s (16 minutes) on 15 cores.
+whole sign-off runs of `make signoff`. CI on a clean clone of bede5d6, with
+an empty home folder, passed 15 of 15 in 1,059 s (18 minutes) at the lowest
+scheduling priority beside a sign-off run on 15 cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, writes the
 partitions' views for the top one corner a session, and then runs the whole
@@ -162,12 +120,12 @@ their groups side by side with pinned thread counts on 15 cores: the lane
 (5 threads), the slot cache (9) and the top's synthesis; then the top's flow
 (11) beside the partitions' sign-off runs; then the top's sign-off run
 beside the project's scripts; then the hierarchical drop and the hand-off
-views. Each sign-off run is recorded in `runs/signoff.csv`. The release
-run (clean_3) took 4 h 37 min; the first clean run (clean_1) took 4 h 34 min
-with one ECO round a level, and the second (clean_2) was finished by hand.
-`make signoff-release` runs each level again with the release bars, which
-compare the figures with the record and fail on any open item; it has not
-been run, since the top's run fails.
+views. Each sign-off run is recorded in `runs/signoff.csv`. In clean_8
+the partitions' flows took 1 h 58 min and the rest 3 h 39 min, the
+top's flow 2 h 28 min of it with one ECO round. `make signoff-release`
+runs each level again with the release bars, which compare the figures
+with the record and fail on any open item; it has not been run, since
+open items remain.
 
 | command | what it does |
 |---|---|
