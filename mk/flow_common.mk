@@ -17,7 +17,8 @@ TOP_VIEWS = $(TOP_WORK)/views
 VIEW_SESSION = openroad -exit -no_init -threads $(NUM_CORES) flow/common/write_views.tcl
 
 # ECO rounds on a level's routed database ($(1) the timing wrapper, $(2) the level's flow call, $(3) its
-# results folder, $(4) its log folder, $(5) the most rounds, $(6) the wires a repeat keeps, or empty).
+# results folder, $(4) its log folder, $(5) the most rounds, $(6) the wires a repeat keeps, or empty,
+# $(7) a prefix of the rounds' log names, or empty).
 # Each round starts with an extraction in a session of its own (flow/common/eco_extract.tcl) and the
 # flow's check on it; a round whose check is met ends the loop. Otherwise the repair session
 # (flow/common/eco.tcl) takes out the wires of the nets it touches, the stock detailed-route, fill and
@@ -50,9 +51,9 @@ eco_undo = { echo "eco round $$round: $(2); its input is kept"; cp -f $(1)/5_rou
 define eco_rounds
 	rm -f $(3)/5_route_eco_status.txt
 	for round in $$(seq 1 $$(($(5) + 1))); do \
-	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
+	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_$(7)eco_check_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_STATUS=$(3)/5_route_eco_status.txt > /dev/null \
-	    || { tail -5 $(4)/5_4_eco_check_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
+	    || { tail -5 $(4)/5_4_$(7)eco_check_$$round.log; mv -f $(3)/5_route.odb $(3)/5_route_failed.odb; exit 1; }; \
 	  echo "eco check $$round: $$(cat $(3)/5_route_eco_status.txt)"; \
 	  score=$$($(call eco_score,$(3)/5_route_eco_status.txt)) || exit 1; \
 	  if [ $$round -gt 1 ] && $(call eco_worse,$$score,$$best); then \
@@ -61,27 +62,27 @@ define eco_rounds
 	  fi; \
 	  best=$$score; \
 	  if grep -q '^met' $(3)/5_route_eco_status.txt || [ $$round -gt $(5) ]; then break; fi; \
-	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_$(7)eco_$$round \
 	    ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round > /dev/null \
-	    || { tail -5 $(4)/5_4_eco_$$round.log; $(call eco_undo,$(3),the repair failed); break; }; \
-	  grep -E 'FLW-09(5[2-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_eco_$$round.log; \
+	    || { tail -5 $(4)/5_4_$(7)eco_$$round.log; $(call eco_undo,$(3),the repair failed); break; }; \
+	  grep -E 'FLW-09(5[2-8]|6[0-2]|7[2-7]|9[3-8])' $(4)/5_4_$(7)eco_$$round.log; \
 	  if ! $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null; then \
 	    grep -m 3 'ERROR' $(4)/5_2_route.log; \
 	    if [ -z "$(6)" ]; then $(call eco_undo,$(3),the detailed route failed); break; fi; \
 	    echo "eco round $$round: the detailed route failed; the round is taken again with ECO_WIRES_KEPT=$(6)"; \
 	    cp -f $(3)/5_route_eco_in.odb $(3)/5_route.odb; cp -f $(3)/5_1_grt_eco_in.odb $(3)/5_1_grt.odb; \
-	    $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_again \
+	    $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_$(7)eco_$${round}_again \
 	      ECO_SPEF=$(3)/5_route_eco_in.spef ECO_ROUND=$$round ECO_WIRES_KEPT=$(6) > /dev/null \
 	      && $(1) $(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null \
-	      || { grep -m 3 'ERROR' $(4)/5_4_eco_$${round}_again.log $(4)/5_2_route.log; \
+	      || { grep -m 3 'ERROR' $(4)/5_4_$(7)eco_$${round}_again.log $(4)/5_2_route.log; \
 	           $(call eco_undo,$(3),the repeated round failed); break; }; \
 	  fi; \
 	  grep 'Number of violations' $(4)/5_2_route.log | tail -1; \
-	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_$$round > /dev/null \
-	    && $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_vt_apply_$$round > /dev/null \
-	    || { tail -5 $(4)/5_5_vt_$$round.log $(4)/5_6_vt_apply_$$round.log 2>/dev/null; \
+	  $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_$(7)vt_$$round > /dev/null \
+	    && $(1) $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_$(7)vt_apply_$$round > /dev/null \
+	    || { tail -5 $(4)/5_5_$(7)vt_$$round.log $(4)/5_6_$(7)vt_apply_$$round.log 2>/dev/null; \
 	         $(call eco_undo,$(3),the threshold swaps failed); break; }; \
-	  grep -E 'FLW-09(6[3-8]|69|74)' $(4)/5_5_vt_$$round.log $(4)/5_6_vt_apply_$$round.log; \
+	  grep -E 'FLW-09(6[3-8]|69|74)' $(4)/5_5_$(7)vt_$$round.log $(4)/5_6_$(7)vt_apply_$$round.log; \
 	done
 	rm -f $(3)/5_route_eco_in.spef
 endef

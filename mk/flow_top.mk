@@ -56,6 +56,7 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	@test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb || { echo "global route wrote no database"; exit 1; }
 	$(TOP_TIMED) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) top-eco
+	$(MAKE) top-eco-bounds
 
 # timing ECO rounds on the routed database until the flow's check is met (eco_rounds, flow_common.mk)
 # at most two rounds: each routes every signal net again (ECO_WIRES_KEPT=clocks), about 40 minutes of
@@ -63,6 +64,50 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 TOP_ECO_ROUNDS ?= 2
 top-eco:
 	$(call eco_rounds,$(TOP_TIMED),$(TOP_ORFS),$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT),$(TOP_ECO_ROUNDS))
+
+# The boundary ECO, after the rounds above, on the same routed database. The partitions' views give
+# the top one clock-to-output arc an output, the latest path's, so the top's hold repair timed each
+# partition output against its latest path, and each partition closes its outputs to its written
+# budget while the top captures them where its tree puts the register: on clean_8 the top met hold at
+# +6.05 ps where flat timing read -4.51 ps (u_lane0/out_last, fast corner), and 756 partition checks
+# stood more than 20 ps above flat. The rounds here close the top against bounded views
+# (flow/common/bounded_views.py) at four corners: slow and fast with each arc moved later by the
+# partition's own setup slack over TOP_BOUNDS_TARGET ps, and slow_early and fast_early with each arc on
+# its earliest path and moved earlier by the partition's own hold slack over that target. The round's
+# edits (flow/epv_top/eco_bounds_edits.tcl) mend the reset window and the flat clock. Wires of untouched
+# nets are kept, and a detailed route that stops among them is taken again with only the clocks' kept.
+TOP_BOUNDS_VIEWS = $(TOP_WORK)/views_bounded
+TOP_BOUNDS_TARGET ?= 15
+TOP_BOUNDS_ROUNDS ?= 2
+TOP_BOUNDS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/epv_top/config.mk \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) VIEW_DIR=$(TOP_BOUNDS_VIEWS) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(ASAP7_DONT_USE)' CORNERS='slow fast slow_early fast_early' \
+	ECO_HOLD_CORNERS='fast slow_early fast_early' ECO_EDITS_TCL=$(CURDIR)/flow/epv_top/eco_bounds_edits.tcl \
+	ECO_WIRES_KEPT=untouched ECO_HOLD_MARGIN=8
+.PHONY: top-bounded-views top-eco-bounds
+top-bounded-views:
+	mkdir -p $(TOP_BOUNDS_VIEWS)
+	for level in cipher_lane slot_cache; do \
+	  if [ $$level = cipher_lane ]; then odb=$(LANE_RESULTS)/6_final.odb; macros=""; \
+	  else odb=$(SLOT_RESULTS)/6_final.odb; \
+	    macros="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib"; fi; \
+	  test -f $$odb || { echo "missing partition database $$odb"; exit 1; }; \
+	  cp -f $(TOP_VIEWS)/$$level.lef $(TOP_BOUNDS_VIEWS)/$$level.lef || exit 1; \
+	  for corner in slow fast; do \
+	    PROJECT_ROOT=$(CURDIR) LEVEL=$$level LEVEL_ODB=$$odb LEVEL_SDC=constraints/$$level.func.sdc \
+	      VIEW_CORNER=$$corner VIEW_DIR=$(TOP_BOUNDS_VIEWS) MACRO_LIBS="$$macros" \
+	      VIEW_BOUNDS=$(TOP_BOUNDS_VIEWS)/$${level}_$$corner.bounds \
+	      openroad -exit -no_init -threads $(NUM_CORES) flow/common/view_bounds.tcl \
+	      > $(TOP_BOUNDS_VIEWS)/$${level}_$$corner.log 2>&1 || { tail -5 $(TOP_BOUNDS_VIEWS)/$${level}_$$corner.log; exit 1; }; \
+	    $(PYTHON) flow/common/bounded_views.py --level $$level --corner $$corner --views $(TOP_VIEWS) \
+	      --bounds $(TOP_BOUNDS_VIEWS)/$${level}_$$corner.bounds --out $(TOP_BOUNDS_VIEWS) \
+	      --target $(TOP_BOUNDS_TARGET) || exit 1; \
+	  done; \
+	done
+
+top-eco-bounds: top-bounded-views
+	$(call eco_rounds,$(TOP_TIMED),$(TOP_BOUNDS_ORFS),$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/epv_top/$(TOP_VARIANT),$(TOP_BOUNDS_ROUNDS),clocks,bounds_)
 
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) top-route

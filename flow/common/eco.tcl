@@ -94,7 +94,7 @@ set estimated {}
 foreach net [get_nets -hierarchical *] {
   dict set estimated [get_full_name $net] [sta::Net_wire_capacitance $net $scene max]
 }
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 set sum_estimated 0.0
@@ -120,7 +120,7 @@ if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $
 set_wire_rc -signal -resistance [expr {$wire_r * $scale}] -capacitance [expr {$wire_c * $scale}]
 utl::info FLW 957 [format "eco: extracted signal wire capacitance %.1f pF against %.1f pF estimated, wire values scaled by %.3f" \
   [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}] $scale]
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 # the port budgets' reference register, chosen again on the extracted parasitics (see eco_extract.tcl)
@@ -140,7 +140,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
 }
 if {$clock_resized || [llength $port_removed]} {
   estimate_parasitics -placement
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
   # and again on the changed tree

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 # The port budgets count from the register nearest the mean clock arrival, and that register is chosen

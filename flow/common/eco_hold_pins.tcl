@@ -1,4 +1,4 @@
-# hold endpoints that the ECO round's hold repair left under 1 ps at the fast corner, each delayed by
+# hold endpoints that the ECO round's hold repair left under 1 ps at the fast corner (see below), each delayed by
 # BUFx2 stages at its own pin while its setup slack allows (sourced by eco.tcl after the repair)
 #
 # On clean_1's slot cache the repair ended each round with the scan input's path to the first register
@@ -12,9 +12,23 @@ set hold_pin_fixes {}
 # slack between two reads of the path list deletes the paths that find_timing_paths returned, and
 # clean_5's slot cache, with 270 hold endpoints left after the repair, crashed on the second read
 # (sta::Properties::getProperty on a deleted path end). clean_4's rounds had left one endpoint.
+# The corners are the fast one, or those that ECO_HOLD_CORNERS names (the top's boundary ECO adds the
+# early views' corners, make top-eco-bounds); an endpoint takes its worst slack over them, and the
+# stages are counted at the fast corner's 7 ps.
 set hold_pin_ends {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 1.0] {
-  lappend hold_pin_ends [get_property $path endpoint] [get_property $path slack]
+set hold_pin_worst {}
+foreach corner [expr {[env_var_exists_and_non_empty ECO_HOLD_CORNERS] ? $::env(ECO_HOLD_CORNERS) : "fast"}] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 1.0] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set name [get_full_name $pin]
+    if {![dict exists $hold_pin_worst $name] || $slack < [lindex [dict get $hold_pin_worst $name] 1]} {
+      dict set hold_pin_worst $name [list $pin $slack]
+    }
+  }
+}
+dict for {name worst} $hold_pin_worst {
+  lappend hold_pin_ends {*}$worst
 }
 foreach {pin slack} $hold_pin_ends {
   set count [expr {int(ceil((5.0 - $slack) / 7.0))}]

@@ -24,7 +24,7 @@ proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_route_vt.spef
   write_spef $spef
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
   file delete $spef

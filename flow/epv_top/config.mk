@@ -32,6 +32,9 @@ export ADDITIONAL_LEFS = $(foreach partition,$(PARTITIONS),$(VIEW_DIR)/$(partiti
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEW_DIR)/$(partition)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEW_DIR)/$(partition)_fast.lib)
+# the early views of the boundary ECO's two added corners (make top-eco-bounds), read only there
+export SLOW_EARLY_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEW_DIR)/$(partition)_slow_early.lib)
+export FAST_EARLY_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEW_DIR)/$(partition)_fast_early.lib)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
 
 # floorplan
