@@ -38,10 +38,11 @@ set held 30
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# lookup from the tracker's lookup register, which also loads the tracker's entries; lookup_frame
-# arrives up to 49.2 ps later than 450 ps in the flat design (clean_3)
+# lookup from the tracker's lookup register, which also loads the tracker's entries; the flat design
+# leaves lookup_frame up to 36.1 ps less slack than a 490 ps budget did (bounds_1, whose top clocks the
+# slot cache's clock pin 28 ps earlier than clean_8's), so the budget is 530 ps
 set lookup_inputs [get_ports lookup_*]
-set_input_delay {*}$outside -max 490 $lookup_inputs
+set_input_delay {*}$outside -max 530 $lookup_inputs
 set_input_delay {*}$outside -min 0 $lookup_inputs
 
 # updates and flush from the tracker in the middle of the band

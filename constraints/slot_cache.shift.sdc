@@ -39,8 +39,9 @@ set outputs [get_ports {init_done resp_* flush_done line_req_valid line_req_writ
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min -$held $outputs
 
-# scan chains, with the top's wiring from and to its pins beyond the tester's 4 ns
-set_input_delay {*}$outside -max 4300 [get_ports scan_in*]
+# scan chains, with the top's wiring from and to its pins beyond the tester's 4 ns; the flat design
+# leaves scan_in up to 24.4 ps less slack than a 4300 ps budget did (bounds_1), so theirs is 4340 ps
+set_input_delay {*}$outside -max 4340 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -153,8 +153,12 @@ flat timing (the release run's databases, every mode at both corners):
   hold slack at the fast corner (clean_4), so the minimum is -30 ps, which
   the lane meets without delay cells. The rest of the measured difference,
   up to about 60 ps at the slow corner, is the top's to hold at its capture
-  side, and until it does, flat timing counts these outputs as more than
-  20 ps optimistic alone.
+  side. The top's boundary ECO holds it there: its hold repair times each
+  lane output by the output's earliest path, earlier still by the lane's
+  own hold slack over 15 ps, and its setup repair by the latest path, later
+  by the lane's own setup slack over 15 ps (``make top-eco-bounds``). On
+  bounds_1 no lane output is more than 13.4 ps more optimistic alone than
+  flat.
 - ``rst_n`` reaches the lanes from the top's reset register across the band
   up to 78.5 ps later than 600 ps: the budget is 690 ps, against the lane's
   199.8 ps of slack alone on it.

@@ -81,7 +81,7 @@ Slot cache ports
      - lookup register of the command tracker, in the band, which also loads the tracker's 16 entries
      - 100 um
      - 389 ps
-     - 490 ps
+     - 530 ps
    * - ``update_*``, ``flush_valid``
      - in
      - tracker, middle of the band
@@ -123,7 +123,7 @@ Slot cache ports
      - top scan pins on the north edge, 400 ps outside the top (4,000 ps in shift mode)
      - 15 um
      - 690 ps (4,290 ps in shift mode)
-     - 700 ps (4,300 ps in shift mode)
+     - 700 ps (in shift mode 4,340 ps for ``scan_in``, 4,300 ps for ``scan_out``)
 
 The top decodes the slot cache's responses in about 12 cells of logic before
 they reach a register, and counts line requests in three gates, so those two
@@ -154,7 +154,10 @@ figures:
   (``line_req_beat``; ``line_req_write`` 227.3, ``line_req_valid`` 211.1 ps).
   The budget is 450 ps, against 604.6 ps of slack alone on that pin.
 - The fills arrive up to 61.9 ps after 150 ps (``fill_data``): 210 ps.
-- ``lookup_frame`` arrives up to 49.2 ps after 450 ps: 490 ps.
+- ``lookup_frame`` arrives up to 49.2 ps after 450 ps: 490 ps. On bounds_1,
+  whose top clocks the slot cache's clock pin 28 ps earlier, it arrives up to
+  36.1 ps after 490 ps: 530 ps. ``scan_in`` in shift mode likewise arrives up
+  to 24.4 ps after 4,300 ps: 4,340 ps.
 - ``resp_valid`` leaves 29.4 ps less than 700 ps outside (``resp_entry``
   21.6 ps): 720 ps.
 - The top captures the outputs later than the slot cache's mean arrival:
