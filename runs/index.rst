@@ -412,6 +412,16 @@ on their typical-only views and are estimates.
      - 0 markers at every level; lane SIGNOFF PASS, slot cache every item passed
      - lane 2,996.8, slot cache 2,683.9
      - clean_8.rst
+   * - bounds_1
+     - ``epv_top``
+     - the boundary ECO stage on clean_8's routed top, then its final stage; the slot cache's sign-off run with the lookup budget at 530 ps
+     - top +15.1 (flow's check on bounded views); flat +8.23
+     - 0
+     - top +6.7 (flow's check); flat +4.49
+     - not applicable (incremental route)
+     - 0 markers; slot cache SIGNOFF PASS; the top's sign-off run was not seen to end
+     - slot cache 2,683.9
+     - bounds_1.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second
