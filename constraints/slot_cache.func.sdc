@@ -34,8 +34,10 @@ set outside [at_mean_arrival clk]
 # without delay cells; the rest is the top's to hold at its capture side.
 set held 30
 
-# reset
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+# reset, from the top's clk reset register through its reset buffers; the flat design leaves rst_n
+# 144.2 ps less setup slack than a 400 ps budget did (clean_9: the register's clock 529.4 ps and
+# 442.9 ps of buffers on the way at the slow corner), so the budget is 560 ps
+set_input_delay {*}$outside -max 560 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # lookup from the tracker's lookup register, which also loads the tracker's entries; the flat design

@@ -117,7 +117,7 @@ Slot cache ports
      - registered reset, next to the reset synchronizer
      - 150 um
      - 365 ps
-     - 400 ps
+     - 560 ps
    * - ``scan_in``, ``scan_out``
      - in, out
      - top scan pins on the north edge, 400 ps outside the top (4,000 ps in shift mode)
@@ -158,6 +158,10 @@ figures:
   whose top clocks the slot cache's clock pin 28 ps earlier, it arrives up to
   36.1 ps after 490 ps: 530 ps. ``scan_in`` in shift mode likewise arrives up
   to 24.4 ps after 4,300 ps: 4,340 ps.
+- ``rst_n`` arrives up to 144.2 ps after 400 ps on clean_9, where the top's
+  reset register is clocked at 529.4 ps and its reset buffers take
+  442.9 ps to the pin at the slow corner: 560 ps, against 378.9 ps of slack
+  alone at 400 ps.
 - ``resp_valid`` leaves 29.4 ps less than 700 ps outside (``resp_entry``
   21.6 ps): 720 ps.
 - The top captures the outputs later than the slot cache's mean arrival:
