@@ -157,8 +157,9 @@ flat timing (the release run's databases, every mode at both corners):
   lane output by the output's earliest path, earlier still by the lane's
   own hold slack over 15 ps, and its setup repair by the latest path, later
   by the lane's own setup slack over 15 ps (``make top-eco-bounds``). On
-  bounds_1 no lane output is more than 13.4 ps more optimistic alone than
-  flat.
+  clean_9 no lane output is more than 13.0 ps more optimistic alone than
+  flat (``u_lane2`` ``out_data[95]``, hold in shift mode at the slow
+  corner).
 - ``rst_n`` reaches the lanes from the top's reset register across the band
   up to 78.5 ps later than 600 ps: the budget is 690 ps, against the lane's
   199.8 ps of slack alone on it.

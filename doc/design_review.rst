@@ -89,14 +89,14 @@ databases in clean_3. Other runs are named by their records in ``runs/``.
      - A partition clock budget of 150 ps was not reachable, and with the top's share the far flops of lane 2 exceeded the insertion limit.
      - minor
      - About 250 ps for each partition and for the top, with LVT clock buffers and gates and the near branches padded.
-     - closed on the closed layouts (568.1 ps, flat_3); open in the release run, where the latest register is 600.6 ps at the slow corner (clean_3, below under R25)
-     - ``make clock-flat`` (flat_3, clean_3)
+     - open. On the layout handed off (clean_9) the latest register, one of the slot cache's line request beat registers, is 597.4 ps at the slow corner, 2.4 ps over 595 ps; the skew is 86.2 ps, within 100 ps. The latest register was 568.1 ps on the closed layouts (flat_3), 600.6 ps in the release run (clean_3, below under R25), 620.5 ps in clean_8 and 598.2 ps in bounds_1. This stands in the sign-off pending list (``signoff/pending``).
+     - ``make clock-flat`` (flat_3, clean_3, bounds_1, clean_9)
    * - R11
      - Dispatch and return registers at the band's east end made a lane budget about 65 ps optimistic against flat timing.
      - minor
      - Those registers sit in the middle of the band, and budgets are written from placed registers and measured distances.
-     - open. The lanes' output hold budgets still assume a capture at the lane's mean arrival, and they are up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). The lanes' budgets are now corrected from clean_3's flat timing: each output holds its value 85 ps past the mean arrival (60 ps in shift mode), ``rst_n`` 690 ps and ``scan_in`` 640 ps (Port budgets, Cipher lane). In their first whole run (clean_5) the lane passed its flow; the top's placement with the new partition views fell to -135 ps and its flow stopped at the global route, so flat timing was not measured. The lane met the 85 ps output hold budget with delay that lengthened its clock-to-output arcs by up to 245 ps at the slow corner, and the top's timing-driven placement follows those arcs (clean_5's record, trial top_views_1): the hold belongs at the top's capture side. The output budgets are now held below each partition's own fastest output (lane 30 ps, 10 ps in shift mode; Port budgets, Cipher lane), so that neither partition delays its outputs. In clean_8 the lanes' output hold checks alone are still up to 100.9 ps more optimistic than flat (``u_lane0/out_last``), and flat hold misses there by 4.51 ps at the fast corner. This stands in the sign-off pending list (``signoff/pending``).
-     - ``make flat-timing`` (flat_3, clean_3)
+     - closed in clean_9. The lanes' output hold budgets assume a capture at the lane's mean arrival, and they were up to 107.8 ps more optimistic alone than flat (flat_3) and up to 90.5 ps in the release run (clean_3). The lanes' budgets are now corrected from clean_3's flat timing: each output holds its value 85 ps past the mean arrival (60 ps in shift mode), ``rst_n`` 690 ps and ``scan_in`` 640 ps (Port budgets, Cipher lane). In their first whole run (clean_5) the lane passed its flow; the top's placement with the new partition views fell to -135 ps and its flow stopped at the global route, so flat timing was not measured. The lane met the 85 ps output hold budget with delay that lengthened its clock-to-output arcs by up to 245 ps at the slow corner, and the top's timing-driven placement follows those arcs (clean_5's record, trial top_views_1): the hold belongs at the top's capture side. The output budgets are now held below each partition's own fastest output (lane 30 ps, 10 ps in shift mode; Port budgets, Cipher lane), so that neither partition delays its outputs. In clean_8 the lanes' output hold checks alone were still up to 100.9 ps more optimistic than flat (``u_lane0/out_last``), and flat hold missed there by 4.51 ps at the fast corner, since the top's hold repair timed each lane output by its view's one clock-to-output arc, that of the latest path (251 ps at ``out_last``, fast corner, against 214 ps by the earliest). The top's boundary ECO (``make top-eco-bounds``, first tried as bounds_1, part of the top's flow since) closes against bounded views at four corners: each arc on its earliest path and moved earlier by the partition's own hold slack over 15 ps, and later by its own setup slack over 15 ps. The top then holds every lane output at its capture side: in clean_9 flat hold is met at both corners in both modes (+3.67 ps slow, +7.70 ps fast) and no partition check stands more than 20 ps above flat (the lanes' at most 19.4 ps, ``u_lane2`` ``in_valid`` hold in shift mode at the fast corner).
+     - ``make flat-timing`` (flat_3, clean_3, bounds_1, clean_9)
    * - R12
      - The drop along a partition's M5 straps was counted by neither level, and the SRAM clocks drew energy on every edge.
      - minor
@@ -222,14 +222,14 @@ open stand in the sign-off pending list with their figures.
      - The slot cache's lookup budget of 200 ps is 204 ps more optimistic than flat timing, since the top's lookup register drives 17 loads before the pin (389 ps). The scan pins' budgets leave out about 290 ps of top wiring.
      - minor
      - Budgets from the placed top: lookup 450 ps, ``rst_n`` 400 ps, scan 700 ps in ``func`` and 4,300 ps in ``shift``.
-     - open. On the closed layouts (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat; in the release run (clean_3) 488, 454, 448 and 327 (func slow, func fast, shift slow, shift fast), up to 249.9 ps at the slot cache's line requests. Most lie at the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and at the slot cache's line-request, fill and lookup budgets, and three at the lanes' ``rst_n`` and ``scan_in``. Every such budget is now corrected from clean_3's flat timing (Port budgets; the slot cache's line requests 450 ps, fills 210 ps, lookup 490 ps, responses 720 ps, outputs held 50 ps past the mean arrival, now 30 ps, below the slot cache's own fastest output, after clean_5). In their first whole run (clean_5) the slot cache took them at -26.2 ps of hold before its ECO round, which slot_eco_5 repaired to +1.2 ps on the flow's check; the top stopped at its global route, so flat timing was not measured. They stand in the sign-off pending list (``signoff/pending``).
-     - ``make flat-timing`` (flat_1 found it, flat_3, clean_3)
+     - closed in clean_9. On the closed layouts (flat_3) flat setup and hold are met, but 263 checks at the slow corner are still more than 20 ps more optimistic alone than flat; in the release run (clean_3) 488, 454, 448 and 327 (func slow, func fast, shift slow, shift fast), up to 249.9 ps at the slot cache's line requests. Most lie at the lanes' output hold budgets, which assume a capture at the lane's mean arrival, and at the slot cache's line-request, fill and lookup budgets, and three at the lanes' ``rst_n`` and ``scan_in``. Every such budget is now corrected from clean_3's flat timing (Port budgets; the slot cache's line requests 450 ps, fills 210 ps, lookup 490 ps, responses 720 ps, outputs held 50 ps past the mean arrival, now 30 ps, below the slot cache's own fastest output, after clean_5). In their first whole run (clean_5) the slot cache took them at -26.2 ps of hold before its ECO round, which slot_eco_5 repaired to +1.2 ps on the flow's check; the top stopped at its global route, so flat timing was not measured. With the top's boundary ECO (under R11), whose top clocks the slot cache's clock pin 28 ps earlier, the lookup budget is 530 ps and the shift-mode ``scan_in`` budget 4,340 ps (from bounds_1), and the ``rst_n`` budget 560 ps (from clean_9, where the top's reset buffers deliver it 144.2 ps after 400 ps). In clean_9 no partition check then stands more than 20 ps above flat (the slot cache's at most 16.5 ps, ``fill_data[127]`` setup at the slow corner).
+     - ``make flat-timing`` (flat_1 found it, flat_3, clean_3, bounds_1, clean_9)
    * - R27
      - The reset synchronizer clears at once, but its registered copy does not, so a pin that falls less than about 100 ps before an edge takes effect one edge later than the interface stated.
      - minor
      - The interface gives, for each reset pin and edge, the band around a clock edge in which the reset edge can be seen one clock edge early or late, measured on the final layout at both corners, and states the count as exact for reset edges 250 ps or more from a clock edge (Interface, Resets). The first rule (150 ps before an edge, from the synthesized netlist) left out the clock tree, whose latency makes ``rst_n`` edges up to 243.1 ps after a ``clk`` edge count at that edge, and the HB4xp67 that the top's ECO puts ahead of the ``cfg_clk`` synchronizer, which widens the late band of ``cfg_rst_n`` to 188.3 ps.
-     - closed
-     - ``make reset-window`` (RESET-WINDOW PASS on top_route_6, resets_1), which fails when a band passes 250 ps; ``make bench-reset-gates`` on the synthesized netlist with ``rst_n`` falling 5, 50 and 500 ps and ``cfg_rst_n`` 5 and 50 ps before an edge (RESET-GATES PASS, resets_1); every reset run of the bench checks the ports from the stated edge (``reset_traffic``, ``reset_regport``, ``reset_minimum``, ``reset_handshake``)
+     - closed in clean_9, whose latest band ends 240.2 ps after a ``clk`` edge (a rise of ``rst_n`` at the slow corner); clean_8's reached 253.4 ps, and the boundary ECO's buffer ahead of the ``clk`` synchronizer's first reset pin brought it within 250 ps.
+     - ``make reset-window`` (RESET-WINDOW PASS on top_route_6, resets_1, on bounds_1 and on the layout handed off, clean_9; RESET-WINDOW FAIL on clean_8), which fails when a band passes 250 ps; ``make bench-reset-gates`` on the synthesized netlist with ``rst_n`` falling 5, 50 and 500 ps and ``cfg_rst_n`` 5 and 50 ps before an edge (RESET-GATES PASS, resets_1); every reset run of the bench checks the ports from the stated edge (``reset_traffic``, ``reset_regport``, ``reset_minimum``, ``reset_handshake``)
    * - R28
      - Whole 512-bit lines each way put 1,087 line pins on the slot cache's 93 um south edge, about nine in ten of its tracks, and the fill and write-back buses climbed through the block. Global route left 895 overflows and detailed routing 6,153 markers after three passes (slot_route_2).
      - serious

@@ -157,7 +157,7 @@ each net and drop via stacks to the top's M5 straps and to the M5 straps
 that are the partitions' supply pins. The static drop is judged from the
 M9 pins (3% of the supply on each rail, of which 2% is the top grid's), so
 the chip must connect every strap of both nets. The top grid's own drop is
-1.30% on VDD and 1.39% on VSS on the layout handed off (clean_8).
+1.30% on VDD and 1.30% on VSS on the layout handed off (clean_9).
 
 Clock
 -----
@@ -183,12 +183,12 @@ specification limits the insertion delay to 595 ps over every register and
 macro pin of all levels.
 
 The mean arrival at the top's own registers is a figure of the sign-off's
-``clocks`` check; on the layout handed off (clean_8) it is 513.5 ps at the
-slow corner, with every port register within 37.6 ps of it. The insertion
-over all levels is reported by ``make clock-flat``: clean_8 measures
-620.5 ps at the slow corner and 399.6 ps at the fast corner (limit 595 ps),
-with a skew of 110.1 ps and 89.8 ps (limit 100 ps), so the slow corner
-misses both. The controller's clock must follow the figures of the final
+``clocks`` check; on the layout handed off (clean_9) it is 518.8 ps at the
+slow corner, with every port register within 30.3 ps of it. The insertion
+over all levels is reported by ``make clock-flat``: clean_9 measures
+597.4 ps at the slow corner and 385.1 ps at the fast corner (limit 595 ps),
+with a skew of 86.2 ps and 73.6 ps (limit 100 ps), so the slow corner
+misses the insertion by 2.4 ps. The controller's clock must follow the figures of the final
 run.
 
 Resets
@@ -331,10 +331,9 @@ corner. Every figure that passes through them is therefore an estimate.
    * - power and static drop
      - the SRAMs' 1.35 pJ a clock edge is typical, and each SRAM is counted at no less than 2 mW
 
-On the layout handed off (clean_8) the lane and the slot cache pass the
-sign-off command, and the top passes every check of it but the whole run's
-``levels``, which read the slot cache's first report and passes when run
-again. Flat timing misses hold by 4.51 ps at ``u_lane0/out_last`` at the
-fast corner, and the partitions' port budgets are still more than 20 ps
-optimistic against it, most at the lanes' output hold (runs/clean_8.rst).
+On the layout handed off (clean_9) every level passes the sign-off
+command, and flat timing passes: flat setup and hold are met at both
+corners in both modes, and no partition port budget is more than 20 ps
+optimistic against flat (runs/clean_9.rst). The flat clock's insertion is
+2.4 ps over 595 ps at the slow corner.
 Every known miss stands in the sign-off's pending list with its figure.

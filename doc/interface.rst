@@ -541,8 +541,7 @@ Reset timing is counted in rising edges of each domain's own clock at the
 pins. After a pin falls, edge 1 is the first rising edge after it. After a
 pin rises, edge 1 is the first rising edge at or after it. The counts below
 are exact for a reset edge that comes at least 250 ps away from every rising
-edge of its clock, except a rise of ``rst_n`` up to 253.4 ps after one (see
-the band below).
+edge of its clock.
 
 Closer to a clock edge, a reset edge can be seen one clock edge early or
 late. The pin reaches the synchronizer, and through its clear the
@@ -551,7 +550,7 @@ clock reaches those registers later than its pin. A reset edge that comes
 t ps after a rising clock edge (t negative before it) is seen at that clock
 edge when t lies below the band in the table, at the next edge when t lies
 above it, and at either edge inside it. The bands are measured on the final
-layout at the slow and fast corners with ``make reset-window`` (clean_8),
+layout at the slow and fast corners with ``make reset-window`` (clean_9),
 which fails when a band reaches past 250 ps on either side.
 
 .. list-table::
@@ -563,16 +562,16 @@ which fails when a band reaches past 250 ps on either side.
      - near the clock edge
    * - ``rst_n``
      - fall
-     - 35.0 to 135.0
-     - a fall up to 35.0 ps after it is seen at it, one edge earlier than the count
+     - 13.1 to 108.9
+     - a fall up to 13.1 ps after it is seen at it, one edge earlier than the count
    * - ``rst_n``
      - rise
-     - 122.3 to 253.4
-     - a rise up to 122.3 ps after it is seen at it, one edge earlier than the count
+     - 114.2 to 240.2
+     - a rise up to 114.2 ps after it is seen at it, one edge earlier than the count
    * - ``cfg_rst_n``
      - fall
-     - -184.6 to -49.6
-     - a fall less than 49.6 ps before it is seen at the next, one edge later than the count
+     - -219.4 to -68.2
+     - a fall less than 68.2 ps before it is seen at the next, one edge later than the count
    * - ``cfg_rst_n``
      - rise
      - -37.7 to 1.3
