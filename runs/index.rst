@@ -422,6 +422,16 @@ on their typical-only views and are estimates.
      - 0 markers; slot cache SIGNOFF PASS; the top's sign-off run was not seen to end
      - slot cache 2,683.9
      - bounds_1.rst
+   * - clean_9
+     - every level
+     - a whole sign-off run from f76530b with the boundary ECO stage in the top's flow; the slot cache's sign-off run and flat timing again with its ``rst_n`` budget at 560 ps (63381b5)
+     - lane +44.2, slot cache +17.6, top +8.3; flat +12.31
+     - 0
+     - lane +4.5, slot cache +10.1, top +13.0 (removal +8.7); flat +3.67
+     - top 0 (global route)
+     - 0 markers at every level; SIGNOFF PASS at every level
+     - lane 2,996.8, slot cache 2,679.2, top 4,730.2
+     - clean_9.rst
 
 The project's scripts (scan shift, SLVT share, floorplan figures and the
 drop of the levels together) are recorded in scripts_1.rst, on the second

@@ -9,36 +9,47 @@ hardened cipher lanes (`cipher_lane`), a hardened slot cache with nine SRAMs
 (`slot_cache`) and a top (`epv_top`), in ASAP7 at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![epv_top routed in clean_8: four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/clean_8.png)
+![epv_top routed in clean_9: four lanes in two rows, the slot cache to the east, top logic in the band and the channels, the serializer in the strip under the slot cache](runs/clean_9.png)
 
 ## State of the layout
 
-The layout handed off is that of clean_8 (runs/clean_8.rst), one whole
-sign-off run of every level from an empty build folder whose committed
-inputs are those of 83a41eb. It is not a release, because the top's whole
-sign-off run did not end in SIGNOFF PASS and the project's flat checks miss:
+The layout handed off is that of clean_9 (runs/clean_9.rst), one whole
+`make signoff` of every level from an empty build folder at f76530b, whose
+top's flow ends with the boundary ECO stage (`make top-eco-bounds`; first
+tried on clean_8's top as bounds_1, runs/bounds_1.rst). The slot cache's
+sign-off run and flat timing were run again on the same databases with the
+slot cache's `rst_n` budget at 560 ps (63381b5), after flat timing found
+the 400 ps budget 144.2 ps optimistic; the slot cache's layout itself was
+built with 400 ps. It is not a release, because the flat clock misses its
+insertion target:
 
 - `cipher_lane` passes the sign-off command (SIGNOFF PASS): setup +44.2 ps
   at the slow corner, hold +4.5 ps at the fast corner.
-- `slot_cache` passes every item: setup +8.2 ps, hold +4.9 ps, port skew
-  44.5 ps against 50 ps at the slow corner. Its sign-off run in clean_8 failed only on four pending rows of clean_5 that it read before they were taken out; the same run repeated on the same databases without them gives SIGNOFF PASS.
-- `epv_top`: every check of the sign-off command passes but `levels`, which read the slot cache's first report: setup +5.07 ps at the slow corner, hold +6.05 ps at the fast corner, port skew 37.6 ps, routing, LVS, DRC, IR drop and power. The `levels` check run alone after the slot cache's repeat passes (SIGNOFF PARTIAL, since it ran alone). The top's whole run was not repeated, so the top is not signed off.
-- Flat timing meets setup (+5.07 ps) and misses hold by 4.51 ps at the fast
-  corner at `u_lane0/out_last`; 756 partition checks are more than 20 ps
-  more optimistic alone than flat, the worst the lanes' output hold (up to
-  100.9 ps at `u_lane0/out_last`).
-- The flat clock reaches 620.5 ps of insertion and 110.1 ps of skew at the
-  slow corner, against 595 and 100 ps.
-- The reset window fails: a rise of `rst_n` can be seen one edge early up
-  to 253.4 ps after a `clk` edge at the slow corner, past the 250 ps that
-  the interface keeps clear.
-- Scan shift, four-state reset, SLVT share and floorplan figures pass;
-  the hierarchical drop passes (IR-HIER PASS, at most 0.59%) and the hand-off views are written.
+- `slot_cache` passes the sign-off command (SIGNOFF PASS, with the 560 ps
+  `rst_n` budget): setup +17.6 ps, hold +10.1 ps, port skew 29.5 ps
+  against 50 ps at the slow corner.
+- `epv_top` passes the sign-off command (SIGNOFF PASS): setup +8.3 ps at the
+  slow corner, hold +8.7 ps (`rst_n` removal; +13.0 ps in hold), port skew
+  30.3 ps, routing, LVS, DRC, IR drop, power and `levels`.
+- Flat timing passes (FLAT-TIMING PASS): setup +12.31 ps and hold +3.67 ps
+  at the slow corner (+7.70 ps at the fast corner), and no partition check
+  more than 20 ps more optimistic alone than flat (at most 19.4 ps).
+- The reset window passes (RESET-WINDOW PASS): every band lies within
+  250 ps of a clock edge, the latest a rise of `rst_n` up to 240.2 ps after
+  a `clk` edge.
+- The flat clock misses its insertion target (CLOCK-FLAT FAIL): 597.4 ps
+  at the slow corner against 595 ps, at the slot cache's line request beat
+  registers, within the 600.6 ps of clean_3; the skew is 86.2 ps, within
+  100 ps.
+- Scan shift, four-state reset, SLVT share and floorplan figures pass; the
+  hierarchical drop passes (IR-HIER PASS, at most 0.58%) and the hand-off
+  views are written (HANDOFF PASS).
 
 Every miss stands in `signoff/pending` with its figure and cause. No hand
 ECO or metal patch is applied: the layout comes from the flows and their
 scripted ECO rounds alone (the top's own edits are in
-`flow/epv_top/eco_edits.tcl`).
+`flow/epv_top/eco_edits.tcl`, and those of the boundary ECO in
+`flow/epv_top/eco_bounds_edits.tcl`).
 
 Release 1.0 (commit 98e9023, tag `v1.0`) was made from the release run
 clean_3 (runs/clean_3.rst) and is not signed off. Its RTL has the two flush
@@ -62,33 +73,33 @@ on the new RTL.
 
 ## Targets and results
 
-Figures are from clean_8 (runs/clean_8.rst) unless another run is named;
+Figures are from clean_9 (runs/clean_9.rst) unless another run is named;
 records are in `runs/`. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
-| target (the specification's) | limit | clean_8 | state |
+| target (the specification's) | limit | clean_9 | state |
 |---|---|---|---|
 | throughput, four lanes | at least 50.4 Gb/s | 50.72 Gb/s (bench `workload`, sign-off `bench` at every level) | met |
 | cycles a block | at most 10 | 10.00 (bench `workload`) | met |
 | uncontended slot hit | at most 8 cycles | 8 (bench `workload`) | met |
 | setup and hold, `cipher_lane` | not negative | +44.2 ps slow, +4.5 ps fast; SIGNOFF PASS | met |
-| setup and hold, `slot_cache` | not negative | +8.2 ps slow (lock table), +4.9 ps fast; output hold +9.5 ps against the held 30 ps | met |
-| setup and hold, `epv_top` | not negative | +5.07 ps slow (`u_dispatch_unit.stage_key_slot[0]` to the job register), +6.05 ps fast; removal and recovery met in both modes | met |
-| flat setup and hold | not negative, partition within 20 ps of flat | setup +5.07 ps, hold -4.51 ps at the fast corner (`u_lane0/out_last`); 370, 2, 382 and 2 checks over 20 ps (func slow, func fast, shift slow, shift fast) | missed |
-| clock insertion delay, flat | at most 595 ps | 620.5 ps slow | missed by 25.5 ps |
-| clock skew, flat | at most 100 ps | 110.1 ps slow | missed by 10.1 ps |
-| port register skew | at most 50 ps from the mean | 14.5 ps (lane), 44.5 ps (slot cache), 37.6 ps (top) at the slow corner (sign-off `clocks`) | met |
-| clock pin slew, typical corner | at most 60 ps | lane 26.0 ps, slot cache 31.3 ps, top 47.7 ps (sign-off `clocks`) | met |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.37%, slot cache 0.39%, top 1.30% (VDD; VSS 0.32%, 0.53%, 1.39%); sums at most 0.59% (IR-HIER PASS) | met |
-| SLVT share | at most 35% of cells | 19.1% (lane 24.3%, slot cache 11.3%, top 6.6%) | met |
+| setup and hold, `slot_cache` | not negative | +17.6 ps slow (lock table), +10.1 ps fast; output hold +11.3 ps against the held 30 ps; SIGNOFF PASS | met |
+| setup and hold, `epv_top` | not negative | +8.3 ps slow (`cmd_data[92]` to the command tracker's flush entry), +13.0 ps fast; removal +8.7 ps (`rst_n`, fast corner) and recovery met in both modes; SIGNOFF PASS | met |
+| flat setup and hold | not negative, partition within 20 ps of flat | setup +12.31 ps, hold +3.67 ps slow and +7.70 ps fast; no partition check over 20 ps (at most 19.4 ps; FLAT-TIMING PASS with the slot cache's `rst_n` budget at 560 ps) | met |
+| clock insertion delay, flat | at most 595 ps | 597.4 ps slow (the slot cache's line request beat registers), 385.1 ps fast | missed by 2.4 ps |
+| clock skew, flat | at most 100 ps | 86.2 ps slow, 73.6 ps fast | met |
+| port register skew | at most 50 ps from the mean | 14.5 ps (lane), 29.5 ps (slot cache), 30.3 ps (top) at the slow corner (sign-off `clocks`) | met |
+| clock pin slew, typical corner | at most 60 ps | lane 26.0 ps, slot cache 33.9 ps, top 50.9 ps (sign-off `clocks`) | met |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | lane 0.37%, slot cache 0.39%, top 1.30% (VDD; VSS 0.32%, 0.52%, 1.30%); sums at most 0.58% (IR-HIER PASS) | met |
+| SLVT share | at most 35% of cells | 19.2% (lane 24.3%, slot cache 11.3%, top 6.7%) | met |
 | outline | about 2:1 | 310.122 by 162 um (1.91), fixed at RTL freeze | met |
-| utilization | 52% | lane 57.1% and slot cache 56.6% routed (52% of the lane's core synthesized; the slot cache sized by its macros, design review R35) | as planned |
+| utilization | 52% | lane 57.1% and slot cache 56.5% routed (52% of the lane's core synthesized; the slot cache sized by its macros, design review R35) | as planned |
 | plain channels | at most 12 um | 10.002 um between lanes, 11.922 um to the slot cache (FLOORPLAN-FIGURES PASS) | met |
 | cells, first synthesis | lane 44,000, slot cache 40,000, top 24,000 at most | 22,314, 13,865 and 20,291 (sign-off `size`) | met |
 | line and branch coverage | 90% each | lane 100% and 100%, slot cache 98.6% and 97.2%, top 99.6% and 99.1% (sign-off `coverage`) | met |
 | mutants caught | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 16 of 20, slot cache and top 27 of 30 and 18 of 20 (sign-off `mutants`; survivors and their reasons in `signoff/pending`) | met |
 | scan chains | 16 at the top pins, every flop but synchronizer stages | 16 chains shift clean on the final netlists (SCAN-SHIFT PASS) | met |
-| reset edges near a clock edge | stated in the interface | `rst_n` fall 35.0 to 135.0 ps and rise 122.3 to 253.4 ps after a `clk` edge; `cfg_rst_n` fall 184.6 to 49.6 ps before and rise 37.7 ps before to 1.3 ps after a `cfg_clk` edge; the `rst_n` rise band passes 250 ps at the slow corner (RESET-WINDOW FAIL) | missed by 3.4 ps |
+| reset edges near a clock edge | stated in the interface | `rst_n` fall 13.1 to 108.9 ps and rise 114.2 to 240.2 ps after a `clk` edge; `cfg_rst_n` fall 219.4 to 68.2 ps before and rise 37.7 ps before to 1.3 ps after a `cfg_clk` edge; every band within 250 ps (RESET-WINDOW PASS) | met |
 | control outputs after reset | none unknown | none unknown (FOUR-STATE PASS) | met |
 | routing, DRC, LVS | clean | 0 router markers at every level; routing rules, LVS and DRC pass at every level | met |
 
@@ -119,9 +130,11 @@ their groups side by side with pinned thread counts on 15 cores: the lane
 (5 threads), the slot cache (9) and the top's synthesis; then the top's flow
 (11) beside the partitions' sign-off runs; then the top's sign-off run
 beside the project's scripts; then the hierarchical drop and the hand-off
-views. Each sign-off run is recorded in `runs/signoff.csv`. In clean_8
-the partitions' flows took 1 h 58 min and the rest 3 h 39 min, the
-top's flow 2 h 28 min of it with one ECO round. `make signoff-release`
+views. Each sign-off run is recorded in `runs/signoff.csv`. In clean_9
+the partitions' flows took 58 min and the rest 2 h 30 min, the top's flow
+1 h 46 min of it with one ECO round and the boundary ECO stage, and the
+top's sign-off run 36 min; a machine of the same size took 6 h 14 min for
+clean_8 without the boundary ECO stage. `make signoff-release`
 runs each level again with the release bars, which compare the figures
 with the record and fail on any open item; it has not been run, since
 open items remain.
@@ -137,9 +150,10 @@ open items remain.
 | `make model` | the Murphi protocol models with rumur (outside CI) |
 | `make lane-final`, `make slot-final`, `make top-final` | each level to GDS (`-place`, `-cts`, `-route` stop earlier) |
 | `make slot-eco`, `make top-eco` | timing ECO rounds on a routed database until the flow's own check on the extracted parasitics is met (at most three at the slot cache, two at the top; runs/eco_rounds_1.rst): extraction and check in one session, repair in the next (the placement's estimate, scaled to the round's extraction, on the nets it touches, and the extraction on the rest), the stock detailed route with the untouched wires kept (the top keeps only its clock wires), then threshold swaps for pins left over the slew limit; the route step ends with them. At the slot cache a detailed route that stops among the kept wires is taken again once with every signal wire routed anew, and a round whose repair, route or swaps fail, or that leaves the check worse, is undone and ends the loop; the check's score counts first how many of setup, hold, slew, capacitance and clock slew are missed, then the misses in ps and the counts. A detailed route that ends its passes with markers (either level) has the named signal nets' wires taken out and the router called once more (`flow/common/route_markers.tcl`, runs/route_markers_1.rst). The top's rounds first make its own edits (`flow/epv_top/eco_edits.tcl`: a delay cell at each reset synchronizer flop, the slot cache's clock pad) and mend its tree (clock pins over 62 ps slow, port registers over 45 ps late, inputs' and outputs' registers alike); the slot cache's end by taking out supply vias too close to a signal wire on M4 (`make slot-edge-vias`) |
+| `make top-eco-bounds` | the top's boundary ECO stage after `make top-eco` (runs/bounds_1.rst): bounded partition views (`make top-bounded-views`, written by `flow/common/bounded_views.py` from each output's earliest and latest paths and the partition's own slack, measured by `flow/common/view_bounds.tcl`), then the same ECO rounds at four corners (slow, fast, slow_early, fast_early; hold at the last three), with the edits of `flow/epv_top/eco_bounds_edits.tcl` for the reset window and the flat clock |
 | `make lane-views`, `make slot-views` | a partition's LEF and Liberty for the top, one corner a session |
 | `make lane-early`, `make slot-early`, `make top-early` | `signoff run --early` on the placed level |
-| `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels |
+| `make flat-timing`, `make clock-flat` | flat timing and flat insertion and skew across all levels; run them one after the other (as `make signoff` does), since given together to one `make -j` both extract the same parasitics at once |
 | `make scan-shift`, `make slvt-share`, `make floorplan-figures`, `make ir-hier` | scan shift of every chain, SLVT share, utilization and channels, drop of each level and their sum |
 | `make signoff` | all of the above from a clean checkout, and the sign-off command at every level |
 | `make handoff` | hand-off views of every level in `build/handoff`: GDS, netlist, SPEF at each corner, SDC of each mode, LEF and Liberty at each corner, and the pin tables |
