@@ -17,31 +17,31 @@ cipher_lane,wire_length_um,113845
 epv_top,bench_block_cycles,10
 epv_top,bench_slot_hit_cycles,8
 epv_top,bench_throughput_gbps,50.72
-epv_top,cell_area_um2,4728.38
+epv_top,cell_area_um2,4730.19
 epv_top,core_area_um2,49224.6
 epv_top,die_area_um2,50239.8
 epv_top,excepted_endpoints,320
 epv_top,exceptions,14
-epv_top,hold_slack_ns,0.006052
+epv_top,hold_slack_ns,0.008694
 epv_top,max_delays_ns,1
 epv_top,period_ns,1
-epv_top,power_mw,41.9744
-epv_top,setup_slack_ns,0.005074
+epv_top,power_mw,42.0514
+epv_top,setup_slack_ns,0.008288
 epv_top,synth_cells,20291
-epv_top,timed_endpoints,33414
-epv_top,wire_length_um,324546
+epv_top,timed_endpoints,33418
+epv_top,wire_length_um,342568
 slot_cache,bench_block_cycles,10
 slot_cache,bench_slot_hit_cycles,8
 slot_cache,bench_throughput_gbps,50.72
-slot_cache,cell_area_um2,2683.93
+slot_cache,cell_area_um2,2679.22
 slot_cache,core_area_um2,12065.6
 slot_cache,die_area_um2,12553.4
 slot_cache,excepted_endpoints,0
 slot_cache,exceptions,4
-slot_cache,hold_slack_ns,0.004884
+slot_cache,hold_slack_ns,0.010079
 slot_cache,period_ns,1
-slot_cache,power_mw,3.45141
-slot_cache,setup_slack_ns,0.008225
+slot_cache,power_mw,3.44858
+slot_cache,setup_slack_ns,0.017633
 slot_cache,synth_cells,13865
 slot_cache,timed_endpoints,15875
-slot_cache,wire_length_um,204765
+slot_cache,wire_length_um,204730
