@@ -119,8 +119,8 @@ of the slot cache and the top on their netlists, and the self-tests of the
 floorplan, pin table, four-state and flat-timing scripts. The partitions'
 bench, coverage and mutant checks compile the same top-level bench as the
 top's (about 21 minutes each on a loaded machine), so they run only in the
-whole sign-off runs of `make signoff`. CI on a clean clone of f33b7df, with
-an empty home folder, passed 15 of 15 in 926 s (15 minutes) on 15 cores.
+whole sign-off runs of `make signoff`. CI on a clean clone of 2bff492, with
+an empty home folder, passed 15 of 15 in 705 s (12 minutes) on 15 cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, writes the
 partitions' views for the top one corner a session, and then runs the whole
